@@ -1,0 +1,97 @@
+# vdcm_decoder build
+
+DESIGN := vdcm_decoder
+export FLOW_HOME ?= /opt/orfs/flow
+export BUILD_DIR := build/$(DESIGN)
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export NUM_THREADS ?= 4
+export RECON_WIDTH ?= 2
+export SYNTH_VT ?= LVT
+export SDC_FILE := constraints/func.sdc
+export TMPDIR := /tmp
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+export RTL_FILES
+
+.PHONY: all synth cases bench meta signoff ci FORCE
+.DELETE_ON_ERROR:
+
+all: synth
+
+# Input stamps
+# A stamp holds the settings and the hash of every input of a stage, and is rewritten only when they change,
+# so a stage reruns on new content and never on a new date alone.
+# $(call stamp,STAMP,FILES,SETTINGS)
+define stamp
+	@mkdir -p $(dir $(1))
+	@{ echo '$(strip $(3))'; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "$(1): inputs changed"; fi
+endef
+
+# Synthesis
+$(BUILD_DIR)/synth.stamp: FORCE
+	$(call stamp,$@,$(RTL_FILES) flow/synth.tcl,RECON_WIDTH=$(RECON_WIDTH) SYNTH_VT=$(SYNTH_VT) $(shell yosys -V))
+
+$(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
+	@echo "synth: RECON_WIDTH=$(RECON_WIDTH) SYNTH_VT=$(SYNTH_VT), log in $(BUILD_DIR)/synth.log"
+	timeout 3600 yosys -q -l $(BUILD_DIR)/synth.log -c flow/synth.tcl
+	@grep -E '^(cells|logic_cells|buffers|slvt_percent) ' $(BUILD_DIR)/synth_stat.txt
+
+synth: $(BUILD_DIR)/synth.v
+
+# Later stages: floorplan, place and onwards
+SIGNOFF_INPUTS ?= $(BUILD_DIR)/synth.v
+EARLY_INPUT ?= $(BUILD_DIR)/synth.v
+-include flow/stages.mk
+
+# Test cases from the reference model
+cases:
+	timeout 1800 python3 model/make_cases.py
+
+# Top-level bench
+# The bench, its files and its runs are those of design.json. Kit cells that the RTL instantiates need
+# models in BENCH_MODELS.
+BENCH_DIR := build/bench
+BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_MODELS ?= $(wildcard models/*.sv)
+
+$(BENCH_DIR)/bench.stamp: FORCE
+	$(call stamp,$@,design.json $(BENCH_FILES) $(BENCH_MODELS),$(shell verilator --version))
+
+$(BENCH_DIR)/bench: $(BENCH_DIR)/bench.stamp
+	@echo "bench: building $(BENCH_TOP)"
+	timeout 1800 verilator --binary --timing -Wno-fatal --timescale 1ns/1ps -j $(NUM_THREADS) \
+	  --top-module $(BENCH_TOP) --Mdir $(BENCH_DIR)/obj -o ../bench $(BENCH_MODELS) $(BENCH_FILES) \
+	  > $(BENCH_DIR)/build.log 2>&1 || { tail -20 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: $(BENCH_DIR)/bench
+	@python3 -c 'import json; d = json.load(open("design.json")); period = d["clocks"][0]["period_ns"]; \
+	  print("\n".join(run + " +period_ns=" + str(period) for run in d["bench"]["plusargs"]))' > $(BENCH_DIR)/runs.txt
+	@test -s $(BENCH_DIR)/runs.txt || { echo "bench: design.json lists no run"; exit 1; }
+	@failed=0; while read -r plusargs; do \
+	  log=$(BENCH_DIR)/$$(echo $$plusargs | tr -c 'A-Za-z0-9=\n' '_').log; \
+	  timeout 300 $(BENCH_DIR)/bench $$plusargs > $$log 2>&1; \
+	  if [ "$$(tail -1 $$log)" = "BENCH PASS" ]; then echo "bench: $$plusargs passed"; \
+	  else echo "bench: $$plusargs FAILED, see $$log"; failed=1; fi; \
+	done < $(BENCH_DIR)/runs.txt; exit $$failed
+
+# Project checks
+ifneq ($(wildcard tests/meta.mk),)
+include tests/meta.mk
+else
+meta:
+	@echo "meta: tests/meta.mk is missing"; exit 1
+endif
+
+# Sign-off
+signoff: $(SIGNOFF_INPUTS)
+	timeout 28800 signoff run signoff/$(DESIGN).toml
+
+# Continuous integration
+CI_CHECKS ?= lock,design,bench
+ci:
+	timeout 1800 signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	$(MAKE) $(EARLY_INPUT)
+	timeout 1800 signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	$(MAKE) meta

@@ -1,0 +1,210 @@
+==========================
+vdcm_decoder design review
+==========================
+
+The plan of vdcm_decoder was reviewed before design work by working concrete
+cases through it: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock and power plans, and the design's own
+hazards. Each finding below was shown with a failing case, and the plan was
+changed for each. A second review of the changed plan found four more cases,
+SR-1 to SR-4, which are fixed as well. The specification and the interface
+document describe the design with every fix in place.
+
+The last column says whether the covering test or run exists and has passed.
+At present every one is planned and none has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - With each slice sending a whole block row at a time (480 words at 8
+       bits a pixel), the other slice draws only on its balance FIFOs
+       meanwhile, and a component with 30% of the bits needs 72 of its 64 words. The
+       slices then take turns and the output falls to 1.55 to 2.06 Gpixel/s.
+     - serious
+     - The slices alternate in 16-word packets, and each substream asks for
+       words after every block up to a threshold that keeps at most 57 of its
+       64 words in the balance FIFO.
+     - +test=workload, which must print gpixels_per_s of at least 2.09 at 8
+       bits a pixel with 40% of the bits in Y
+     - planned
+   * - DR-2
+     - With consecutive pixels of the 3,840-pixel line on the four lanes,
+       only one slice's line buffer is read at a time, and slice 1 cannot
+       refill B until the reader has passed slice 0's half of the next line.
+       The output reaches only 1.80 Gpixel/s.
+     - serious
+     - Lanes 0 and 1 carry slice 0 and lanes 2 and 3 carry slice 1, with the
+       even pixels on the first lane of each pair.
+     - lane order check in every bench run, +test=workload
+     - planned
+   * - DR-3
+     - The core writes the lane FIFO on consecutive cycles, so two Gray bits
+       can change 1.18 ns apart before one clk_px edge. A model that may delay
+       either bit shows pointer 3 for 1, and the bench reads an unwritten
+       slot, which silicon cannot do.
+     - serious
+     - Only a bit that changed within a window shorter than the launching
+       clock's period may be captured a cycle late, each bit drawn on its
+       own.
+     - ``make meta``, and its binary-pointer fault run, which must fail
+     - planned
+   * - DR-4
+     - A link reset alone in mid-traffic moved the write pointer from 13 to
+       0, three Gray bits at once, so the core read stale slots and misrouted
+       every later packet. A core reset alone left link_ready high for
+       several link cycles.
+     - serious
+     - One data-path reset request, asserted while any of rst_core_n,
+       rst_link_n and rst_px_n is low, is synchronized into all three
+       domains, and it forces link_ready to 0.
+     - +test=reset_core, +test=reset_link, +test=reset_px, each with a
+       transfer in the first cycle after the release, and the crossings check
+       of the sign-off run
+     - planned
+   * - DR-5
+     - The core took a new configuration a few cycles after the update
+       toggle, in mid-picture. After a core reset that followed an even number
+       of updates it never copied, and a ring reset changed the configuration
+       or not depending on the toggle's value.
+     - serious
+     - A copy goes to a pending register and becomes active at the next
+       picture start, the core waits for a forced copy after its reset, a
+       valid bit cleared by rst_ring_n marks the snapshot, and the pixel
+       domain takes no configuration.
+     - +test=config, +test=reset_core, +test=reset_ring
+     - planned
+   * - DR-6
+     - Lane port delays set through at_mean_arrival pass the early check but
+       fail the full sign-off run in both modes, because the limits time
+       tx_data and tx_valid against the pin and tx_clk clocks no register.
+     - serious
+     - set_output_delay on each lane's generated clock, -max 700 and -min
+       -700 ps, without at_mean_arrival.
+     - lane port timing of the full sign-off run in func and shift, lane
+       margin script
+     - planned
+   * - DR-7
+     - The core cycle budget gave logic about 95 ps too much. Scan flop
+       clock-to-Q and setup at SS take 100 to 125 ps, skew can reach its 80
+       ps target, and the 5% derate also falls on the clock branches.
+     - serious
+     - About 870 ps of logic and wire between registers and about 770 ps
+       into a clock gate enable, with the parse step and the prediction loop
+       sized to these figures.
+     - placed timing at the slow corner with scan flops, clock gates, derates
+       and uncertainty, and the timing checks of the sign-off run
+     - planned
+   * - DR-8
+     - With a hand-built trunk the tree builder leaves the gated branches
+       unbalanced, and a tree with 72 clock gates on this kit gave 84 ps of
+       skew against the 80 ps target.
+     - serious
+     - A placed root buffer drives a tree that the tree builder makes whole,
+       gated nets included, with clock gates at leaf-cluster level.
+     - skew script for every domain and every gated branch after clock tree
+       synthesis
+     - planned
+   * - DR-9
+     - With bare word pointers, a writer in block row r+1 at block i and a
+       raster reader in row r at a later word each wait for the other.
+     - minor
+     - Both line buffer pointers carry a row parity bit.
+     - +test=workload and +test=stalls, in which writer and reader run a
+       row apart
+     - planned
+   * - DR-10
+     - At width 4 the previous block's last parse step ends the 8-cycle
+       interval, and rate control needs one more cycle for the next block's
+       QP.
+     - minor
+     - The QP of block n follows from the fullness after block n-2, in the
+       model as in the RTL.
+     - +test=workload with the bench built at RECON_WIDTH 4
+     - planned
+   * - DR-11
+     - The header substream had no step budget, and a BP header with four
+       vectors took more than the four steps available at width 4.
+     - minor
+     - Every substream, the header included, fits a block in interval / 2
+       parse steps, and a header entry is one step.
+     - step-count assertion of the reference model at both widths, bench
+       assertion in every run, +test=mixed
+     - planned
+   * - DR-12
+     - In shift mode the reset bypass and the chains stitched by location
+       reach the inputs of synchronizer and reset flops, which the crossing
+       schemes do not allow.
+     - minor
+     - The reset and synchronizer crossing entries apply in func, shift has
+       its own entry with its reason, and each synchronizer's first stage is
+       followed in its chain by its own second stage.
+     - crossings check in func and shift, floorplan check of the chains
+     - planned
+   * - DR-13
+     - The forwarded clocks had no spread budget, and a clk_px tree that
+       meets 80 ps of skew can spread the four tx_clk pins by 95 to 100 ps.
+     - minor
+     - The four lane leaves are held within 50 ps at both corners, and the
+       lane pin groups are adjacent.
+     - spread script at SS and FF
+     - planned
+   * - DR-14
+     - The estimates left out the hold buffers that the macros' 50 ps hold
+       time adds, up to 5,000 on 1,384 inputs, which crowd the channels.
+     - minor
+     - They are counted in the cell and channel estimates, and RECON_WIDTH is
+       chosen against the placed cell count.
+     - placed cell count in the runs table, floorplan check of utilization
+     - planned
+   * - SR-1
+     - After a reset of one data-path domain in mid-picture, the rest of the
+       old picture still arrives on the link and nothing marks where the next
+       one begins, so the router cannot find it and misroutes every later
+       word.
+     - serious
+     - link_start marks the first word of each picture, and after a
+       data-path reset the router discards words until a start word.
+     - +test=reset_core, +test=reset_link, +test=reset_px
+     - planned
+   * - SR-2
+     - The reset synchronizers asserted their outputs asynchronously, so the
+       reset reached link_ready and the synchronous-reset flops at any point
+       in a cycle, on paths that no constraint times. The domains also
+       entered reset in no fixed order, so a FIFO's write pointer could jump
+       while its reader still ran.
+     - serious
+     - A sync_2ff after each reset_sync re-times the assertion, and DELAY
+       flops (px 0, core 4, link 2) put every reader into reset before its
+       writer's pointer moves.
+     - +test=reset_core, +test=reset_link, +test=reset_px, ``make meta``,
+       four-state reset simulation, crossings check of the sign-off run
+     - planned
+   * - SR-3
+     - The forced copy after a core reset read the ring's registers directly,
+       so a ring write in progress could give the core one new and one old
+       value.
+     - serious
+     - The copy comes from a snapshot that only UPDATE loads, and the ring
+       triggers it by inverting the update toggle once it sees the core's
+       release.
+     - +test=config, +test=reset_core with ring writes during the reset
+     - planned
+   * - SR-4
+     - Each lane had its own FIFO and pointers, so one late synchronizer bit
+       could put a lane a clk_px cycle behind the others, and nothing brought
+       them back together.
+     - serious
+     - One lane FIFO with one Gray pointer pair serves all four lanes. The
+       slices then move in step at the output. Equal substream thresholds and
+       a fullness bound of -1,024 to 1,023 keep either slice from starving
+       the other.
+     - lane alignment check in every bench run, ``make meta``, +test=stalls
+     - planned

@@ -1,0 +1,10 @@
+============
+vdcm_decoder
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   specification
+   interface
+   design_review

@@ -1,0 +1,54 @@
+// Reset synchronizer
+
+module reset_sync #(
+  parameter int DELAY = 0
+) (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic test_mode,
+  output logic rst_n_out
+);
+
+  logic first_stage;
+  logic second_stage;
+  logic retimed;
+  logic delayed;
+
+  // Assert at once, release on the second edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      first_stage <= 1'b0;
+      second_stage <= 1'b0;
+    end else begin
+      first_stage <= 1'b1;
+      second_stage <= first_stage;
+    end
+  end
+
+  // Re-time the assertion as well, so every domain enters reset on its own edge
+  sync_2ff retime (
+    .clk(clk),
+    .d(second_stage),
+    .q(retimed)
+  );
+
+  // Delay both edges
+  if (DELAY == 0) begin : direct
+    assign delayed = retimed;
+  end else begin : delay
+    logic [DELAY-1:0] stages;
+
+    always_ff @(posedge clk) begin
+      stages[0] <= retimed;
+      for (int stage = 1; stage < DELAY; stage++) begin
+        stages[stage] <= stages[stage - 1];
+      end
+    end
+
+    assign delayed = stages[DELAY-1];
+  end
+
+  // Bypass in test mode
+  assign rst_n_out = test_mode ? rst_n_in : delayed;
+
+endmodule
