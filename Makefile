@@ -54,7 +54,7 @@ cases:
 BENCH_DIR := build/bench
 BENCH_TOP = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
 BENCH_FILES = $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_MODELS ?= $(wildcard models/*.sv)
+BENCH_MODELS ?= $(wildcard models/*.sv) $(wildcard tb/cells/*.sv)
 
 $(BENCH_DIR)/bench.stamp: FORCE
 	$(call stamp,$@,design.json $(BENCH_FILES) $(BENCH_MODELS),$(shell verilator --version))

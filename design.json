@@ -70,6 +70,7 @@
   "bench": {
     "top": "vdcm_decoder_tb",
     "files": [
+      "tb/metastability_pkg.sv",
       "tb/vdcm_decoder_tb.sv"
     ],
     "inc": [],
@@ -79,7 +80,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=stalls +seed=3",
+      "+test=mixed",
+      "+test=fallback",
+      "+test=ring",
+      "+test=reset_core",
+      "+test=reset_link",
+      "+test=reset_px",
+      "+test=reset_ring"
     ]
   },
   "spec": "doc/specification.rst",
