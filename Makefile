@@ -77,12 +77,9 @@ bench: $(BENCH_DIR)/bench
 	done < $(BENCH_DIR)/runs.txt; exit $$failed
 
 # Project checks
-ifneq ($(wildcard tests/meta.mk),)
 include tests/meta.mk
-else
-meta:
-	@echo "meta: tests/meta.mk is missing"; exit 1
-endif
+include tests/xcheck.mk
+include tests/width4.mk
 
 # Sign-off
 signoff: $(SIGNOFF_INPUTS)

@@ -124,7 +124,7 @@ module substream_demux #(
       if (complete) begin
         block_valid <= 1'b1;
         for (int s = 0; s < 4; s++) begin
-          deficit[s] <= deficit_sum[s][5:0];
+          deficit[s] <= 6'(deficit_sum[s]);
         end
         if (column == LAST_COLUMN) begin
           column <= '0;
