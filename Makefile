@@ -86,9 +86,11 @@ signoff: $(SIGNOFF_INPUTS)
 	timeout 28800 signoff run signoff/$(DESIGN).toml
 
 # Continuous integration
-CI_CHECKS ?= lock,design,bench
+# The sign-off checks that need no layout, then the flow through placement with its own checks.
+CI_CHECKS ?= lock,design,bench,mutants
 ci:
-	timeout 1800 signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS)
+	timeout 1800 signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci
 	$(MAKE) $(EARLY_INPUT)
 	timeout 1800 signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
+	$(MAKE) check-floorplan
 	$(MAKE) meta

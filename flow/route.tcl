@@ -1,0 +1,127 @@
+# Routing
+
+set build $::env(BUILD_DIR)
+set platform $::env(PLATFORM_DIR)
+set_thread_count $::env(NUM_THREADS)
+
+# Read the slow and fast corners
+suppress_message STA 1212
+define_corners slow fast
+foreach {corner name} {slow SS fast FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${name}_nldm_2\[12\]*.lib*]] {
+      read_liberty -corner $corner $lib
+    }
+  }
+  foreach macro {fakeram7_256x256 fakeregfile_128x64} {
+    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+  }
+}
+read_db $build/4_cts.odb
+
+# Read the constraints written after the tree
+# They carry the reference pins that the project SDC chose for the port
+# budgets, which are slow to find again on the whole register set.
+read_sdc $build/4_cts.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+set block [ord::get_db_block]
+
+proc report_slack {} {
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      foreach clock {clk_core clk_px clk_link clk_ring tx_clk0 tx_clk1 tx_clk2 tx_clk3} {
+        set worst [find_timing_paths -path_delay $delay -scenes $corner -path_group $clock -group_path_count 1]
+        if {[llength $worst] == 0} {
+          continue
+        }
+        set wns [get_property [lindex $worst 0] slack]
+        set tns 0.0
+        set failing [find_timing_paths -path_delay $delay -scenes $corner -path_group $clock \
+          -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+        foreach path $failing {
+          set tns [expr {$tns + [get_property $path slack]}]
+        }
+        puts [format "  %-4s %-3s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" $corner $delay $clock \
+          $wns $tns [llength $failing]]
+      }
+    }
+  }
+}
+
+# Buffer the high-fanout nets
+# Scan enable reaches every flop, and as one net it would be routed as a
+# single tree across the die.
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Route globally on M2 to M7
+# M8 and M9 carry the supply mesh only. The capacity held back is the
+# placement's, so the router sees the demand that the placer spread for.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count $::env(ROUTE_THREADS)
+set_global_routing_layer_adjustment M2-M7 0.25
+# Global routing stops with an error where overflow remains, so detailed
+# routing starts only on a clean global route.
+global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose
+
+# Repair with global routing parasitics
+set_thread_count $::env(NUM_THREADS)
+estimate_parasitics -global_routing
+puts "\nTiming after global routing"
+report_slack
+repair_design
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
+
+estimate_parasitics -global_routing
+puts "\nTiming after repair at global routing"
+report_slack
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Stop before detailed routing if setup is far from met
+# A miss of more than the threshold would take another placement pass, not
+# the detailed router's time.
+set route_setup_limit -50.0
+set worst [worst_slack -max]
+if {$worst < $route_setup_limit} {
+  puts [format "Error: setup WNS %.1f ps after global routing is below %.1f ps" $worst $route_setup_limit]
+  write_db $build/5_1_grt.odb
+  exit 1
+}
+
+# Check antennas and repair any found
+# The kit's technology LEF has no antenna rules, so nothing is expected here.
+if {[check_antennas] > 0} {
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement -verbose
+}
+
+# Fill every row
+# Decap cells are placed ahead of detailed routing, so the router sees their
+# metal.
+filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
+  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+check_placement -verbose
+global_connect
+write_db $build/5_1_grt.odb
+
+# Route in detail
+set_thread_count $::env(ROUTE_THREADS)
+detailed_route \
+  -output_drc $build/5_route_drc.rpt \
+  -output_maze $build/maze.log \
+  -bottom_routing_layer M2 \
+  -top_routing_layer M7 \
+  -drc_report_iter_step 5 \
+  -verbose 1
+check_antennas -report_file $build/5_route_antennas.rpt
+
+write_db $build/5_route.odb
+write_sdc $build/5_route.sdc
