@@ -80,6 +80,7 @@ bench: $(BENCH_DIR)/bench
 include tests/meta.mk
 include tests/xcheck.mk
 include tests/width4.mk
+include checks/checks.mk
 
 # Sign-off
 signoff: $(SIGNOFF_INPUTS)

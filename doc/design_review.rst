@@ -10,8 +10,11 @@ changed for each. A second review of the changed plan found four more cases,
 SR-1 to SR-4, which are fixed as well. The specification and the interface
 document describe the design with every fix in place.
 
-The last column says whether the covering test or run exists and has passed.
-At present every one is planned and none has run.
+The last column says what the covering test or run showed, and names the run
+record in runs/ where there is one. A check that has not run yet is marked
+as such. The sign-off command itself has so far been run only for lock,
+design, bench, coverage and mutants, and in its early form on the placed
+database.
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +37,7 @@ At present every one is planned and none has run.
        64 words in the balance FIFO.
      - +test=workload, which must print gpixels_per_s of at least 2.09 at 8
        bits a pixel with 40% of the bits in Y
-     - planned
+     - passed: 2.2002 Gpixel/s (r06)
    * - DR-2
      - With consecutive pixels of the 3,840-pixel line on the four lanes,
        only one slice's line buffer is read at a time, and slice 1 cannot
@@ -44,7 +47,7 @@ At present every one is planned and none has run.
      - Lanes 0 and 1 carry slice 0 and lanes 2 and 3 carry slice 1, with the
        even pixels on the first lane of each pair.
      - lane order check in every bench run, +test=workload
-     - planned
+     - passed (r06)
    * - DR-3
      - The core writes the lane FIFO on consecutive cycles, so two Gray bits
        can change 1.18 ns apart before one clk_px edge. A model that may delay
@@ -54,8 +57,12 @@ At present every one is planned and none has run.
      - Only a bit that changed within a window shorter than the launching
        clock's period may be captured a cycle late, each bit drawn on its
        own.
-     - ``make meta``, and its binary-pointer fault run, which must fail
-     - planned
+     - ``make meta``, ``make meta_fault``
+     - make meta passes (r06). The binary-pointer copy also passes,
+       because both sides of the lane FIFO move one entry a cycle and
+       compare for equality only, so a mixed pointer value allows only a
+       legal access. make meta_fault is seen to fail on a snapshot that
+       reconverges with the update toggle instead.
    * - DR-4
      - A link reset alone in mid-traffic moved the write pointer from 13 to
        0, three Gray bits at once, so the core read stale slots and misrouted
@@ -68,7 +75,7 @@ At present every one is planned and none has run.
      - +test=reset_core, +test=reset_link, +test=reset_px, each with a
        transfer in the first cycle after the release, and the crossings check
        of the sign-off run
-     - planned
+     - bench runs passed (r06); the crossings check has not run
    * - DR-5
      - The core took a new configuration a few cycles after the update
        toggle, in mid-picture. After a core reset that followed an even number
@@ -79,8 +86,8 @@ At present every one is planned and none has run.
        picture start, the core waits for a forced copy after its reset, a
        valid bit cleared by rst_ring_n marks the snapshot, and the pixel
        domain takes no configuration.
-     - +test=config, +test=reset_core, +test=reset_ring
-     - planned
+     - +test=mixed (an update in mid-picture), +test=reset_core, +test=reset_ring
+     - passed (r06)
    * - DR-6
      - Lane port delays set through at_mean_arrival pass the early check but
        fail the full sign-off run in both modes, because the limits time
@@ -90,7 +97,8 @@ At present every one is planned and none has run.
        -700 ps, without at_mean_arrival.
      - lane port timing of the full sign-off run in func and shift, lane
        margin script
-     - planned
+     - lane margin script passes at SS and FF after the clock tree
+       (r04); the full sign-off run has not been made
    * - DR-7
      - The core cycle budget gave logic about 95 ps too much. Scan flop
        clock-to-Q and setup at SS take 100 to 125 ps, skew can reach its 80
@@ -101,7 +109,8 @@ At present every one is planned and none has run.
        sized to these figures.
      - placed timing at the slow corner with scan flops, clock gates, derates
        and uncertainty, and the timing checks of the sign-off run
-     - planned
+     - placed clk_core WNS -52 ps before timing repair (r02), -10 ps
+       after the clock tree (r04)
    * - DR-8
      - With a hand-built trunk the tree builder leaves the gated branches
        unbalanced, and a tree with 72 clock gates on this kit gave 84 ps of
@@ -111,7 +120,8 @@ At present every one is planned and none has run.
        gated nets included, with clock gates at leaf-cluster level.
      - skew script for every domain and every gated branch after clock tree
        synthesis
-     - planned
+     - open: clk_core skew 134 ps at the registers after the clock tree
+       (r04)
    * - DR-9
      - With bare word pointers, a writer in block row r+1 at block i and a
        raster reader in row r at a later word each wait for the other.
@@ -119,7 +129,7 @@ At present every one is planned and none has run.
      - Both line buffer pointers carry a row parity bit.
      - +test=workload and +test=stalls, in which writer and reader run a
        row apart
-     - planned
+     - passed (r06)
    * - DR-10
      - At width 4 the previous block's last parse step ends the 8-cycle
        interval, and rate control needs one more cycle for the next block's
@@ -128,7 +138,7 @@ At present every one is planned and none has run.
      - The QP of block n follows from the fullness after block n-2, in the
        model as in the RTL.
      - +test=workload with the bench built at RECON_WIDTH 4
-     - planned
+     - make bench_width4 passes all nine runs (r06)
    * - DR-11
      - The header substream had no step budget, and a BP header with four
        vectors took more than the four steps available at width 4.
@@ -137,7 +147,8 @@ At present every one is planned and none has run.
        parse steps, and a header entry is one step.
      - step-count assertion of the reference model at both widths, bench
        assertion in every run, +test=mixed
-     - planned
+     - the model asserts the step counts at both widths for every case;
+       no bench assertion yet
    * - DR-12
      - In shift mode the reset bypass and the chains stitched by location
        reach the inputs of synchronizer and reset flops, which the crossing
@@ -147,7 +158,8 @@ At present every one is planned and none has run.
        its own entry with its reason, and each synchronizer's first stage is
        followed in its chain by its own second stage.
      - crossings check in func and shift, floorplan check of the chains
-     - planned
+     - floorplan check of the chains in CI (r02); the crossings check
+       has not run
    * - DR-13
      - The forwarded clocks had no spread budget, and a clk_px tree that
        meets 80 ps of skew can spread the four tx_clk pins by 95 to 100 ps.
@@ -155,7 +167,8 @@ At present every one is planned and none has run.
      - The four lane leaves are held within 50 ps at both corners, and the
        lane pin groups are adjacent.
      - spread script at SS and FF
-     - planned
+     - tx_clk spread 0.8 ps at SS and 1.0 ps at FF after the clock tree
+       (r04)
    * - DR-14
      - The estimates left out the hold buffers that the macros' 50 ps hold
        time adds, up to 5,000 on 1,384 inputs, which crowd the channels.
@@ -163,7 +176,8 @@ At present every one is planned and none has run.
      - They are counted in the cell and channel estimates, and RECON_WIDTH is
        chosen against the placed cell count.
      - placed cell count in the runs table, floorplan check of utilization
-     - planned
+     - 63,756 placed cells before the clock tree and hold repair, 78,747
+       after (r02, r04)
    * - SR-1
      - After a reset of one data-path domain in mid-picture, the rest of the
        old picture still arrives on the link and nothing marks where the next
@@ -173,7 +187,7 @@ At present every one is planned and none has run.
      - link_start marks the first word of each picture, and after a
        data-path reset the router discards words until a start word.
      - +test=reset_core, +test=reset_link, +test=reset_px
-     - planned
+     - passed (r06)
    * - SR-2
      - The reset synchronizers asserted their outputs asynchronously, so the
        reset reached link_ready and the synchronous-reset flops at any point
@@ -186,7 +200,8 @@ At present every one is planned and none has run.
        writer's pointer moves.
      - +test=reset_core, +test=reset_link, +test=reset_px, ``make meta``,
        four-state reset simulation, crossings check of the sign-off run
-     - planned
+     - bench, make meta and make xcheck pass (r06); the crossings check
+       has not run
    * - SR-3
      - The forced copy after a core reset read the ring's registers directly,
        so a ring write in progress could give the core one new and one old
@@ -195,8 +210,8 @@ At present every one is planned and none has run.
      - The copy comes from a snapshot that only UPDATE loads, and the ring
        triggers it by inverting the update toggle once it sees the core's
        release.
-     - +test=config, +test=reset_core with ring writes during the reset
-     - planned
+     - +test=mixed, +test=reset_core and +test=reset_ring, each reconfiguring after the reset
+     - passed (r06)
    * - SR-4
      - Each lane had its own FIFO and pointers, so one late synchronizer bit
        could put a lane a clk_px cycle behind the others, and nothing brought
@@ -207,4 +222,4 @@ At present every one is planned and none has run.
        a fullness bound of -1,024 to 1,023 keep either slice from starving
        the other.
      - lane alignment check in every bench run, ``make meta``, +test=stalls
-     - planned
+     - passed (r06)

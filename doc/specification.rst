@@ -590,8 +590,12 @@ Simulation* (section *Single-Cycle Delay and Bleed-Through*). Each bit that
 changed within a window before a destination edge is captured one destination
 cycle late at random, independently for each bit. The window is shorter than
 the launching clock's period, so at most one bit of a Gray pointer is ever
-late, as in silicon. The top-level testbench must pass with this model, and
-the same model on a deliberately binary-coded pointer must make it fail.
+late, as in silicon. The top-level testbench must pass with this model.
+``make meta_fault`` runs it on a copy in which the snapshot fields cross on
+synchronizers of their own, and that run must fail. A copy with a
+binary-coded lane FIFO pointer does not fail: both sides of that FIFO move
+one entry a cycle and compare for equality only, so a mixed pointer value
+lasts one cycle and allows only an access that is legal anyway.
 
 Constraints
 -----------

@@ -34,3 +34,14 @@ reason = "scan flops are swapped in after synthesis and stitched by location aft
 
 [power]
 workload = "test=workload"
+
+# deliberate faults for the project's own checks
+[[fault]]
+patch = "tests/faults/reconvergent_snapshot.patch"
+command = "make meta"
+says = "meta: FAILED"
+
+[[fault]]
+patch = "tests/faults/unreset_link_pointer.patch"
+command = "make xcheck"
+says = "XCHECK FAIL"
