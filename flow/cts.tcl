@@ -5,8 +5,11 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # Read the slow and fast corners
-# The macros have a typical view only, which serves both corners.
+# The macros have a typical view only, which serves both corners. The kit's
+# fast RVT view has a few arcs of half adders and XOR cells that its slow view
+# lacks, and the warnings about them are suppressed.
 suppress_message STA 1212
+suppress_message STA 1111
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
@@ -197,9 +200,9 @@ for {set lane 0} {$lane < 4} {incr lane} {
 
 # Trim the delay chains ahead of the register trees
 # The tree builder delays each register tree to match its estimate of the
-# clock gate branches, and here it overshoots by about 100 ps at the slow
-# corner. Buffers are taken off the end of the chain while that narrows the
-# spread of arrivals over all registers of the clock.
+# clock gate branches, and the estimate has come out up to 100 ps high at the
+# slow corner. Buffers are taken off the end of the chain while that narrows
+# the spread of arrivals over all registers of the clock.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 proc arrival {pin} {
@@ -324,8 +327,10 @@ proc report_clocks {title} {
 report_clocks "Clocks after tree synthesis"
 
 # Repair slew and capacitance, then setup, then hold
-# Hold carries a margin because flat sign-off timing reads hold a few ps worse
-# than the flow's estimate.
+# Scan enable must reach this step as the placement's buffer tree, because
+# repair_design buffers a net of 17,000 loads as a chain. Hold carries a
+# margin because flat sign-off timing reads hold a few ps worse than the
+# flow's estimate.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin 15 -max_buffer_percent 20

@@ -6,6 +6,7 @@ set_thread_count $::env(NUM_THREADS)
 
 # Read the slow and fast corners
 suppress_message STA 1212
+suppress_message STA 1111
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {

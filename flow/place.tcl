@@ -94,11 +94,8 @@ foreach net [$block getNets] {
 }
 puts "High-fanout nets split with $split_count buffers"
 
-# Weight nets by slack once, at 64% overflow
-# Each timing-driven pass runs the resizer over the whole design, about five
-# minutes at this size, so one pass is taken instead of the default two.
-global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60 \
-  -timing_driven_net_reweight_overflow {64}
+# Place globally, timing and routability driven
+global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
 
 # Stitch the scan chains
 source [file dirname [info script]]/scan_stitch.tcl

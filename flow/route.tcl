@@ -6,6 +6,7 @@ set_thread_count $::env(NUM_THREADS)
 
 # Read the slow and fast corners
 suppress_message STA 1212
+suppress_message STA 1111
 define_corners slow fast
 foreach {corner name} {slow SS fast FF} {
   foreach vt {LVT RVT SLVT} {
@@ -51,19 +52,21 @@ proc report_slack {} {
   }
 }
 
-# Buffer the high-fanout nets
-# Scan enable reaches every flop, and as one net it would be routed as a
-# single tree across the die.
+# Repair slew and capacitance from the tree step
 estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Route globally on M2 to M7
-# M8 and M9 carry the supply mesh only. The capacity held back is the
-# placement's, so the router sees the demand that the placer spread for.
+# Set the routing layers
+# Signals use M2 to M7, and M8 and M9 carry the supply mesh only. A tenth of
+# each layer is held back. With a quarter, as in placement, the vertical
+# layers over the line buffer pairs overflowed, and the extra passes were
+# slow to clear it.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count $::env(ROUTE_THREADS)
-set_global_routing_layer_adjustment M2-M7 0.25
+set_global_routing_layer_adjustment M2-M7 0.10
+
+# Route globally
 # Global routing stops with an error where overflow remains, so detailed
 # routing starts only on a clean global route.
 global_route -congestion_iterations 50 -congestion_report_file $build/congestion.rpt -verbose

@@ -46,6 +46,8 @@ opt_clean
 # Keep registers that drive output ports apart
 # Equal registers would otherwise merge, and each lane needs its own tx_valid flop beside its own pins.
 setattr -set keep 1 o:* %ci2 {t:$*dff*} %i
+# The prediction loop's select registers are copied per component to limit their fanout.
+setattr -set keep 1 w:*predict_select* %ci1 {t:$*dff*} %i
 
 # Run coarse and fine synthesis
 # Carries go to Kogge-Stone trees and no early ABC pass runs, so the final mapping sees the full logic.

@@ -102,7 +102,7 @@ module reconstruction #(
   logic [RECON_WIDTH-1:0][2:0][11:0] residual_next;
   logic [RECON_WIDTH-1:0][2:0][11:0] predict_residual;
   logic [RECON_WIDTH-1:0][1:0]       predict_source;
-  logic [RECON_WIDTH-1:0][2:0]       predict_select;
+  logic [RECON_WIDTH-1:0][2:0][2:0]  predict_select;
   logic [RECON_WIDTH-1:0][1:0]       source_next;
   logic [RECON_WIDTH-1:0][2:0]       select_next;
   logic                              predict_clk;
@@ -562,7 +562,9 @@ module reconstruction #(
     predict_index <= butterfly_index;
     predict_residual <= residual_next;
     predict_source <= source_next;
-    predict_select <= select_next;
+    for (int lane = 0; lane < RECON_WIDTH; lane++) begin
+      predict_select[lane] <= {3{select_next[lane]}};
+    end
   end
 
   // Predict, add the residual and clamp
@@ -571,8 +573,15 @@ module reconstruction #(
     logic [31:0] above_choice;
     logic [31:0] prediction;
 
-    assign left_choice = ~left_inverted[32 * (2 * predict_select[lane] + lane % 2) +: 32];
-    assign above_choice = above_pixels[32 * (2 * predict_select[lane] + lane % 2) +: 32];
+    // Select each component with its own copy of the select, to keep the
+    // fanout of the prediction loop's select registers low.
+    for (genvar c = 0; c < 3; c++) begin : components
+      localparam int LOW = (c == 0) ? 0 : (c == 1) ? 10 : 21;
+      localparam int WIDTH = (c == 0) ? 10 : 11;
+
+      assign left_choice[LOW +: WIDTH] = ~left_inverted[32 * (2 * predict_select[lane][c] + lane % 2) + LOW +: WIDTH];
+      assign above_choice[LOW +: WIDTH] = above_pixels[32 * (2 * predict_select[lane][c] + lane % 2) + LOW +: WIDTH];
+    end
 
     always_comb begin
       case (predict_source[lane])

@@ -1,0 +1,75 @@
+Runs
+====
+
+Each row is one run of the flow or of the function checks. WNS and TNS are
+clk_core setup at the SS corner unless the row says otherwise; hold is at
+the FF corner. Figures before the clock tree use ideal clocks. The record of
+each run is in the file of its name.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 14 10 12 10 10 8 12
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS ps
+     - TNS ps
+     - Hold WNS ps
+     - Overflow
+     - DRC
+     - Area
+   * - r01
+     - afc4d17
+     - synthesis
+     - +262 (no wires)
+     - 0
+     - not run
+     - not run
+     - not run
+     - 64,471 cells, 21,828 um2
+   * - r02
+     - afc4d17
+     - placement
+     - -52.0
+     - -2,284.8
+     - not run
+     - not run
+     - not run
+     - 63,756 cells, 23,472 um2
+   * - r03
+     - 5b99b43
+     - placement (CI)
+     - -347.7
+     - -173,985.8
+     - not run
+     - not run
+     - not run
+     - 63,584 cells, 23,547 um2
+   * - r04
+     - 5b99b43
+     - clock tree
+     - -10.1
+     - -40.6
+     - -47.6
+     - not run
+     - not run
+     - 78,747 cells, 25,466 um2
+   * - r05
+     - 97c766c
+     - global route
+     - not reported
+     - not reported
+     - not reported
+     - 28,525
+     - not run
+     - 78,747 cells
+   * - r06
+     - 97c766c
+     - function checks
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bench, coverage, mutants
