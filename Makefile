@@ -42,7 +42,8 @@ synth: $(BUILD_DIR)/synth.v
 # Later stages: floorplan, place and onwards
 SIGNOFF_INPUTS ?= $(BUILD_DIR)/synth.v
 EARLY_INPUT ?= $(BUILD_DIR)/synth.v
--include flow/stages.mk
+include flow/stages.mk
+include flow/backend.mk
 
 # Test cases from the reference model
 cases:
