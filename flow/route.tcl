@@ -108,9 +108,14 @@ if {[check_antennas] > 0} {
 
 # Fill every row
 # Decap cells are placed ahead of detailed routing, so the router sees their
-# metal.
-filler_placement {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L
-  DECAPx1_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# metal. Each threshold flavor needs fill cells of its own implant.
+set fill_cells {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 write_db $build/5_1_grt.odb

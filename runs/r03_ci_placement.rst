@@ -24,11 +24,13 @@ database (4 minutes), the floorplan check and the metastability run.
 The lock check reads N/A in the clone only because the clone had no
 neighbouring lock folder.
 
-The placed clk_core slack is 296 ps worse than in r02. The RTL had changed
-since r02: the reconstruction's prediction loop now selects its neighbour
-with a 3-bit register per pixel, predict_select, which fans out to every bit
-of both 16-pixel neighbour multiplexers, about 200 loads. repair_design
-buffered it in four stages (550 ps before the first multiplexer gate)::
+The placed clk_core slack is 296 ps worse than in r02. Two things had
+changed. The placement script at 5b99b43 took one timing-driven pass at 64%
+overflow instead of the default two, to save placement time, and the RTL's
+prediction loop selects its neighbour with a 3-bit register per pixel,
+predict_select, which fans out to every bit of both 16-pixel neighbour
+multiplexers, about 200 loads. repair_design buffered it in four stages (550
+ps before the first multiplexer gate)::
 
    slice[1].decoder.recon.predict_select[2]_reg/QN   137.5
    _070560_/Y (INVx1)        fanout 12               254.7
@@ -39,6 +41,10 @@ buffered it in four stages (550 ps before the first multiplexer gate)::
    ...
    slice[1].decoder.recon.current[382]_reg/D        1464.9   slack -347.7
 
-The fix is in the RTL: one copy of the select register for each colour
+On the netlist of r01, the same placement gave -316 ps with one pass at 64%
+overflow, -151 ps with one pass at 30%, and -54.5 ps with the default two
+passes, so the single pass caused most of the loss. Both causes were taken
+out together: the placement script is back to two passes (ed913ff), and the
+reconstruction keeps one copy of the select register for each colour
 component, kept apart in synthesis (run r07). CI took twice its aim of 20
 minutes, most of it in placement, and is listed as open.

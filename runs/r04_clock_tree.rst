@@ -34,5 +34,14 @@ latest clk_core sink is a line-buffer macro's clock pin at 555 ps, against
 target. The four lane leaves hang on one leaf buffer each, so the lanes meet
 their window at both corners with 24 ps or more of setup margin.
 
+With both corners loaded in one session the lanes read -34 to -38 ps of
+setup at SS; each corner timed alone, as the sign-off does, gives the
+positive margins above. Hold repair added 11,356 buffers, against the 5,000
+that the specification allows for, because of the clk_core skew. Upsizing
+all 281 clock gates, -balance_levels and a leaf buffer for each macro did
+not bring the gated branches closer than 117 ps.
+
 scan_en had no buffer tree after this stage: its slew reached 95 ns at the
-ring's status registers. It is open with the electrical check.
+ring's status registers, and scan_en and test_mode were still held at 0 from
+the first reading of the SDC, so scan-enable paths were not timed in this
+run. Both are fixed in the scripts for the next run.

@@ -27,9 +27,9 @@ database, GDS or whole sign-off run yet. Every open item is in
 signoff/pending. The RTL is not frozen.
 
 The placed timing at the core clock was within 5% of the period on the first
-RTL (r02, -52 ps). A later change to the prediction loop cost 296 ps at
-placement (r03); the RTL fix, one select register per colour component, is
-in run r07.
+RTL (r02, -52 ps). A single timing-driven placement pass, taken to save
+time, and the fanout of the prediction loop's select register cost 296 ps at
+placement (r03); both are fixed for run r07.
 
 ## Targets and results
 
