@@ -73,3 +73,12 @@ each run is in the file of its name.
      - n/a
      - n/a
      - bench, coverage, mutants
+   * - r07
+     - ed913ff
+     - placement
+     - +15.7
+     - 0
+     - not run
+     - not run
+     - not run
+     - 63,894 cells, 23,557 um2

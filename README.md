@@ -11,9 +11,9 @@ coding follows the structure of VESA VDC-M, but the decoder is not claimed to
 conform to VDC-M: the *vdcm_decoder specification* (doc/specification.rst)
 defines every code and rule that it decodes.
 
-![Placed layout, run r03](runs/r03_place.png)
+![Placed layout, run r07](runs/r07_place.png)
 
-The placed block (run r03): the four line-buffer macros along the north
+The placed block (run r07): the four line-buffer macros along the north
 edge in two mirrored pairs, the balance FIFO macros on the south edge, the
 link pins west and the lane pins east.
 
@@ -29,7 +29,7 @@ signoff/pending. The RTL is not frozen.
 The placed timing at the core clock was within 5% of the period on the first
 RTL (r02, -52 ps). A single timing-driven placement pass, taken to save
 time, and the fanout of the prediction loop's select register cost 296 ps at
-placement (r03); both are fixed for run r07.
+placement (r03). With both fixed, the placed clk_core slack is +15.7 ps (r07).
 
 ## Targets and results
 
@@ -38,7 +38,7 @@ Figures before the clock tree use ideal clocks. SS is 0.63 V and 100 C.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS in `func` and `shift` | not run whole; early run passes | r03 |
-| clk_core setup at SS | 0 ps slack (5% of the period at placement) | -10.1 ps after the clock tree; -347.7 ps placed on the current RTL before the r07 fix | r04, r03 |
+| clk_core setup at SS | 0 ps slack (5% of the period at placement) | +15.7 ps placed on the current RTL; -10.1 ps after the clock tree on the r02 database | r07, r04 |
 | Hold at FF | 0 ps slack | -47.6 ps after the clock tree | r04 |
 | Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | r06 |
 | Lane window, each lane, SS and FF | +-700 ps at the pins | met, 23.8 ps least setup margin | r04 |
@@ -46,11 +46,11 @@ Figures before the clock tree use ideal clocks. SS is 0.63 V and 100 C.
 | Skew per domain at SS | 80 ps | clk_core 139, clk_px 91, clk_link 15, clk_ring 6 ps | r04 |
 | Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 555 ps, clk_px 174 ps | r04 |
 | SLVT share | 35% of cells | 0.97% | r04 |
-| Outline | 1.6:1 at 53% starting utilization | 271.2 x 169.0 um die, 1.604, 52.99% | r02 |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um die, 1.597, 52.99% | r07 |
 | M7 reservation | a third of the M7 tracks | 1,408 of 4,229 tracks (33.3%) | r03 |
 | Routing layers | signals M2 to M7, M8 and M9 for power | not routed yet | r05 |
 | Static IR drop | 2.5% per rail | not measured | - |
-| Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 64,471 synthesized, 63,756 placed, 78,747 after hold repair | r01, r02, r04 |
+| Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 63,893 synthesized, 63,894 placed, 78,747 after hold repair (r02 database) | r07, r04 |
 | Coverage | 90% of lines and branches | 99.50% lines, 98.26% branches | r06 |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | r06 |
 | CI time | 20 minutes | about 40 minutes | r03 |
