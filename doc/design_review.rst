@@ -109,8 +109,8 @@ database.
        sized to these figures.
      - placed timing at the slow corner with scan flops, clock gates, derates
        and uncertainty, and the timing checks of the sign-off run
-     - placed clk_core WNS -52 ps before timing repair (r02), -10 ps
-       after the clock tree (r04)
+     - placed clk_core WNS +15.7 ps before timing repair (r07); -10 ps
+       after the clock tree on the r02 database (r04)
    * - DR-8
      - With a hand-built trunk the tree builder leaves the gated branches
        unbalanced, and a tree with 72 clock gates on this kit gave 84 ps of
