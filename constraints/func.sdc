@@ -66,12 +66,22 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
 # Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 
+# at_mean_arrival scans every register clock pin of its clock, so each clock's reference is found once per
+# reading of this file and reused by every port that counts from it.
+set ::port_references [dict create]
+proc port_reference {clock} {
+  if {![dict exists $::port_references $clock]} {
+    dict set ::port_references $clock [at_mean_arrival $clock]
+  }
+  return [dict get $::port_references $clock]
+}
+
 # Link port (west)
 set link_inputs [get_ports {link_data* link_valid link_start}]
-set_input_delay {*}[at_mean_arrival clk_link] -max 1600 $link_inputs
-set_input_delay {*}[at_mean_arrival clk_link] -min 0 $link_inputs
-set_output_delay {*}[at_mean_arrival clk_link] -max 1600 [get_ports link_ready]
-set_output_delay {*}[at_mean_arrival clk_link] -min 0 [get_ports link_ready]
+set_input_delay {*}[port_reference clk_link] -max 1600 $link_inputs
+set_input_delay {*}[port_reference clk_link] -min 0 $link_inputs
+set_output_delay {*}[port_reference clk_link] -max 1600 [get_ports link_ready]
+set_output_delay {*}[port_reference clk_link] -min 0 [get_ports link_ready]
 
 # Lane ports (east)
 # The lane window is specified at the pins against each lane's own tx_clk, so these delays take no mean arrival.
@@ -85,28 +95,28 @@ foreach lane {0 1 2 3} {
 }
 
 # Ring port (north)
-set_input_delay {*}[at_mean_arrival clk_ring] -max 4000 [get_ports ring_in*]
-set_input_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports ring_in*]
-set_output_delay {*}[at_mean_arrival clk_ring] -max 4000 [get_ports ring_out*]
-set_output_delay {*}[at_mean_arrival clk_ring] -min 0 [get_ports ring_out*]
+set_input_delay {*}[port_reference clk_ring] -max 4000 [get_ports ring_in*]
+set_input_delay {*}[port_reference clk_ring] -min 0 [get_ports ring_in*]
+set_output_delay {*}[port_reference clk_ring] -max 4000 [get_ports ring_out*]
+set_output_delay {*}[port_reference clk_ring] -min 0 [get_ports ring_out*]
 
 # Scan ports (south)
 # Chains 0 to 4 shift on clk_core, 5 on clk_link, 6 on clk_px and 7 on clk_ring.
 foreach {clock period chains} [list clk_core $core_period {0 1 2 3 4} clk_link $link_period 5 clk_px $px_period 6 clk_ring $ring_period 7] {
   set scan_inputs [get_ports [lmap chain $chains { string cat "scan_in\[$chain\]" }]]
   set scan_outputs [get_ports [lmap chain $chains { string cat "scan_out\[$chain\]" }]]
-  set_input_delay {*}[at_mean_arrival $clock] -max [expr {0.4 * $period}] $scan_inputs
-  set_input_delay {*}[at_mean_arrival $clock] -min 0 $scan_inputs
-  set_output_delay {*}[at_mean_arrival $clock] -max [expr {0.4 * $period}] $scan_outputs
-  set_output_delay {*}[at_mean_arrival $clock] -min 0 $scan_outputs
+  set_input_delay {*}[port_reference $clock] -max [expr {0.4 * $period}] $scan_inputs
+  set_input_delay {*}[port_reference $clock] -min 0 $scan_inputs
+  set_output_delay {*}[port_reference $clock] -max [expr {0.4 * $period}] $scan_outputs
+  set_output_delay {*}[port_reference $clock] -min 0 $scan_outputs
 }
 
 # Test pins
 # Under case analysis these delays are idle. With the pins free in the flow, paths into the other domains fall
 # under the core crossings below.
 set test_pins [get_ports {scan_en test_mode}]
-set_input_delay {*}[at_mean_arrival clk_core] -max [expr {0.4 * $core_period}] $test_pins
-set_input_delay {*}[at_mean_arrival clk_core] -min 0 $test_pins
+set_input_delay {*}[port_reference clk_core] -max [expr {0.4 * $core_period}] $test_pins
+set_input_delay {*}[port_reference clk_core] -min 0 $test_pins
 
 # Resets
 # The reset pins are asynchronous and reach only the reset synchronizers, which assert at once and release

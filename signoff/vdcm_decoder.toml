@@ -2,9 +2,13 @@ include = "signoff/vdcm_decoder.limits.toml"
 design = "design.json"
 patience = 4
 
+# database to judge; a partial run can name an earlier stage, e.g. -D stage=3_place
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/vdcm_decoder/synth.v"
-odb = "build/vdcm_decoder/6_final.odb"
+odb = "build/vdcm_decoder/$stage.odb"
 gds = "build/vdcm_decoder/6_final.gds"
 
 # macro models written for this project
