@@ -89,10 +89,12 @@ signoff: $(SIGNOFF_INPUTS)
 
 # Continuous integration
 # The sign-off checks that need no layout, then the flow through placement with its own checks.
+# Placement runs at eight threads, which gave the slack and cell count of four in half the time (runs r08).
 CI_CHECKS ?= lock,design,bench,mutants
+CI_THREADS ?= 8
 ci:
 	timeout 1800 signoff run signoff/$(DESIGN).toml --only $(CI_CHECKS) --out build/signoff/ci
-	$(MAKE) $(EARLY_INPUT)
+	$(MAKE) $(EARLY_INPUT) NUM_THREADS=$(CI_THREADS)
 	timeout 1800 signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT)
 	$(MAKE) check-floorplan
 	$(MAKE) meta

@@ -24,6 +24,14 @@ read_db $build/4_cts.odb
 # They carry the reference pins that the project SDC chose for the port
 # budgets, which are slow to find again on the whole register set.
 read_sdc $build/4_cts.sdc
+
+# Give the test pins the shift budget
+# Scan enable and test mode are left free in the flow so that shift paths get
+# hold repair, but they change only between shift and capture at 100 MHz, and
+# sign-off holds them constant in both modes. Timed at the core period, their
+# 17,000-load nets failed setup by 136 ps after the clock tree and would hold
+# back detailed routing.
+set_max_delay 6000 -from [get_ports {scan_en test_mode}]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
@@ -90,13 +98,21 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 
 # Stop before detailed routing if setup is far from met
 # A miss of more than the threshold would take another placement pass, not
-# the detailed router's time.
+# the detailed router's time. The lane clocks are left out: with both corners
+# in one session their latency mixes the corners, and checks/lanes.tcl times
+# them one corner at a time.
 set route_setup_limit -50.0
-set worst [worst_slack -max]
-if {$worst < $route_setup_limit} {
-  puts [format "Error: setup WNS %.1f ps after global routing is below %.1f ps" $worst $route_setup_limit]
-  write_db $build/5_1_grt.odb
-  exit 1
+foreach clock {clk_core clk_px clk_link clk_ring} {
+  set worst [find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1]
+  if {[llength $worst] == 0} {
+    continue
+  }
+  set slack [get_property [lindex $worst 0] slack]
+  if {$slack < $route_setup_limit} {
+    puts [format "Error: %s setup WNS %.1f ps after global routing is below %.1f ps" $clock $slack $route_setup_limit]
+    write_db $build/5_1_grt.odb
+    exit 1
+  }
 }
 
 # Check antennas and repair any found
