@@ -81,6 +81,7 @@ bench: $(BENCH_DIR)/bench
 include tests/meta.mk
 include tests/xcheck.mk
 include tests/width4.mk
+include tests/scan_shift.mk
 include checks/checks.mk
 
 # Sign-off
