@@ -3,7 +3,7 @@
 export ROUTE_THREADS ?= 8
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: cts route finish
+.PHONY: cts grt route finish
 
 # Clock trees, timing repair at both corners
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
@@ -15,13 +15,27 @@ $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 
 cts: $(BUILD_DIR)/4_cts.odb
 
-# Global routing, repair, fill and detailed routing
-$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/4_cts.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.sdc flow/route.tcl,ROUTE_THREADS=$(ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+# Global routing and repair
+$(BUILD_DIR)/grt.stamp: $(BUILD_DIR)/4_cts.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/4_cts.odb $(BUILD_DIR)/4_cts.sdc flow/global_route.tcl,ROUTE_THREADS=$(ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_1_grt.odb: $(BUILD_DIR)/grt.stamp
+	$(call openroad_stage,flow/global_route.tcl,$(BUILD_DIR)/global_route.log,7200)
+	@grep -E '^(  (slow|fast) |Total  )' $(BUILD_DIR)/global_route.log | tail -40
+
+grt: $(BUILD_DIR)/5_1_grt.odb
+
+# Fill and detailed routing
+# Detailed routing starts only where clk_core, clk_px, clk_link and clk_ring
+# are within ROUTE_SETUP_LIMIT_PS of setup after global routing.
+export ROUTE_SETUP_LIMIT_PS ?= -50
+
+$(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.sdc $(BUILD_DIR)/5_1_grt_slack.txt flow/detail_route.tcl,ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS) ROUTE_THREADS=$(ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
-	$(call openroad_stage,flow/route.tcl,$(BUILD_DIR)/route.log,10800)
-	@grep -E '^(  (slow|fast) |Total  |\[INFO DRT-0199\])' $(BUILD_DIR)/route.log | tail -40
+	$(call openroad_stage,flow/detail_route.tcl,$(BUILD_DIR)/detail_route.log,10800)
+	@grep -E '^(clk_[a-z]+ setup WNS|\[INFO DRT-0199\])' $(BUILD_DIR)/detail_route.log | tail -40
 
 route: $(BUILD_DIR)/5_route.odb
 

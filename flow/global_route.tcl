@@ -1,4 +1,4 @@
-# Routing
+# Global routing
 
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -96,56 +96,18 @@ puts "\nTiming after repair at global routing"
 report_slack
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Stop before detailed routing if setup is far from met
-# A miss of more than the threshold would take another placement pass, not
-# the detailed router's time. The lane clocks are left out: with both corners
-# in one session their latency mixes the corners, and checks/lanes.tcl times
-# them one corner at a time.
-set route_setup_limit -50.0
+write_db $build/5_1_grt.odb
+write_sdc $build/5_1_grt.sdc
+
+# Record the setup slack for the detailed routing gate
+# The lane clocks are left out: with both corners in one session their
+# latency mixes the corners, and checks/lanes.tcl times them one corner at a
+# time.
+set gate [open $build/5_1_grt_slack.txt w]
 foreach clock {clk_core clk_px clk_link clk_ring} {
   set worst [find_timing_paths -path_delay max -scenes slow -path_group $clock -group_path_count 1]
-  if {[llength $worst] == 0} {
-    continue
-  }
-  set slack [get_property [lindex $worst 0] slack]
-  if {$slack < $route_setup_limit} {
-    puts [format "Error: %s setup WNS %.1f ps after global routing is below %.1f ps" $clock $slack $route_setup_limit]
-    write_db $build/5_1_grt.odb
-    exit 1
+  if {[llength $worst] > 0} {
+    puts $gate [format "%s %.1f" $clock [get_property [lindex $worst 0] slack]]
   }
 }
-
-# Check antennas and repair any found
-# The kit's technology LEF has no antenna rules, so nothing is expected here.
-if {[check_antennas] > 0} {
-  repair_antennas -iterations 5 -ratio_margin 30
-  check_placement -verbose
-}
-
-# Fill every row
-# Decap cells are placed ahead of detailed routing, so the router sees their
-# metal. Each threshold flavor needs fill cells of its own implant.
-set fill_cells {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fill_cells
-check_placement -verbose
-global_connect
-write_db $build/5_1_grt.odb
-
-# Route in detail
-set_thread_count $::env(ROUTE_THREADS)
-detailed_route \
-  -output_drc $build/5_route_drc.rpt \
-  -output_maze $build/maze.log \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
-  -drc_report_iter_step 5 \
-  -verbose 1
-check_antennas -report_file $build/5_route_antennas.rpt
-
-write_db $build/5_route.odb
-write_sdc $build/5_route.sdc
+close $gate
