@@ -23,6 +23,23 @@ read_sdc $build/5_route.sdc
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# Rename nets that share an instance's name
+# The clock root buffer and its output net were created under one name, and
+# Verilog readers reject a net and a cell of the same name in one module.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} {
+      append new_name _
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "Nets renamed apart from instances: $renamed"
+
 # Write the database, DEF and netlist
 # They are written ahead of extraction, which drops the router's patches.
 write_db $build/6_final.odb
