@@ -83,6 +83,7 @@ include tests/xcheck.mk
 include tests/width4.mk
 include tests/scan_shift.mk
 include checks/checks.mk
+include checks/faults.mk
 
 # Sign-off
 signoff: $(SIGNOFF_INPUTS)

@@ -27,19 +27,43 @@ if {[llength $stripes] == 0} {
   puts "routing_layers: FAIL, the database has no M7 reservation"
   exit 1
 }
-puts "routing_layers: [llength $stripes] reserved M7 stripes"
+
+# Count the reserved tracks
+# A track is reserved when its whole wire lies inside a stripe. The stripes
+# must still hold a third of the M7 tracks, so that a layout which lost some
+# of them cannot pass on the rest.
+set half_width [expr {[$m7 getWidth] / 2}]
+set tracks [[$block findTrackGrid $m7] getGridX]
+set reserved_tracks 0
+foreach x $tracks {
+  foreach stripe $stripes {
+    if {$x - $half_width >= [lindex $stripe 0] && $x + $half_width <= [lindex $stripe 1]} {
+      incr reserved_tracks
+      break
+    }
+  }
+}
+set share [expr {[llength $tracks] ? double($reserved_tracks) / [llength $tracks] : 0.0}]
+puts [format "routing_layers: %d reserved M7 stripes hold %d of %d tracks (%.1f%%)" \
+  [llength $stripes] $reserved_tracks [llength $tracks] [expr {100.0 * $share}]]
+if {$share < 1.0 / 3.0 - 0.01} {
+  puts "routing_layers: FAIL, the M7 reservation holds less than a third of the tracks"
+  exit 1
+}
 
 # Walk every signal and clock wire
-# Wires must lie on M2 or above. Vias to the M1 pins of cells are normal, so
-# via shapes count only against the reservation, which every shape on M7 that
-# overlaps a stripe breaks. The top layer is left to the sign-off routing check.
+# Wires must lie on M2 to M7, since M8 and M9 carry the supply mesh only. Vias
+# to the M1 pins of cells are normal, so via shapes count only against the
+# reservation, which every shape on M7 that overlaps a stripe breaks.
 set lowest [[$tech findLayer M2] getRoutingLevel]
+set highest [[$tech findLayer M7] getRoutingLevel]
 set paths [odb::dbWirePathItr]
 set path [odb::dbWirePath]
 set path_shape [odb::dbWirePathShape]
 set routed_nets 0
 set connected_nets 0
 set low_wires {}
+set high_wires {}
 set reserved {}
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -74,6 +98,9 @@ foreach net [$block getNets] {
         if {[$layer getRoutingLevel] < $lowest} {
           dict incr low_wires [$net getName]
         }
+        if {[$layer getRoutingLevel] > $highest} {
+          dict incr high_wires [$net getName]
+        }
         if {$layer eq $m7} {
           lappend spans [list [$shape xMin] [$shape xMax]]
         }
@@ -106,6 +133,13 @@ if {[dict size $low_wires] > 0} {
   }
   incr failed
 }
+if {[dict size $high_wires] > 0} {
+  puts "routing_layers: FAIL, [dict size $high_wires] nets have wires above M7, for example:"
+  foreach net [lrange [dict keys $high_wires] 0 9] {
+    puts "  $net with [dict get $high_wires $net] segments"
+  }
+  incr failed
+}
 if {[dict size $reserved] > 0} {
   puts "routing_layers: FAIL, [dict size $reserved] nets use reserved M7 tracks, for example:"
   foreach net [lrange [dict keys $reserved] 0 9] {
@@ -116,4 +150,4 @@ if {[dict size $reserved] > 0} {
 if {$failed > 0} {
   exit 1
 }
-puts "routing_layers: PASS, no signal wire below M2 and no shape in the reserved M7 tracks"
+puts "routing_layers: PASS, every signal wire on M2 to M7 and no shape in the reserved M7 tracks"
