@@ -11,7 +11,7 @@ $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call openroad_stage,flow/cts.tcl,$(BUILD_DIR)/cts.log,5400)
-	@grep -E '^(  (slow|fast) |Cells after|  lane [0-3] leaf|clk_[a-z]+: register tree)' $(BUILD_DIR)/cts.log | tail -40
+	@grep -E '^(  (slow|fast) |Cells after|  lane [0-3] leaf|Clock gates:|Tree buffers added|Balance round)' $(BUILD_DIR)/cts.log | tail -40
 
 cts: $(BUILD_DIR)/4_cts.odb
 

@@ -38,9 +38,10 @@ set db [ord::get_db]
 
 # Place the clk_core root buffer at the west pin
 # The buffer is not among the tree builder's cells, which would otherwise take
-# its output net for a tree already built and skip it.
+# its output net for a tree already built and skip it. Every clock cell is
+# SLVT: with LVT cells the same tree reached 376 ps of insertion delay at SS.
 set port_net [[$block findBTerm clk_core] getNet]
-set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_L] clk_core_root]
+set root [odb::dbInst_create $block [$db findMaster BUFx24_ASAP7_75t_SL] clk_core_root]
 set root_net [odb::dbNet_create $block clk_core_root]
 $root_net setSigType CLOCK
 foreach pin [$port_net getITerms] {
@@ -54,126 +55,289 @@ $root setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 3.0]}] [$pin_box
 $root setPlacementStatus PLACED
 puts [format "clk_core root buffer at %.2f %.2f um" {*}[lmap value [$root getLocation] {ord::dbu_to_microns $value}]]
 
-# Take the macro clock pins off the tree
-# The tree builder would give the macros a tree of their own with an earlier
-# arrival than the registers, so they are hung on the register tree afterwards.
-set macro_clocks {}
+# Split pins into clusters by location
+# Halves are taken across the longer side of the bounding box until each
+# cluster has at most size pins and a half perimeter of at most span.
+proc cluster {pins size span} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [$pin getAvgXY] -> x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $pins] < 2 || ([llength $pins] <= $size && $width + $height <= $span)} {
+    return [list $pins]
+  }
+  set keyed {}
+  foreach pin $pins x $xs y $ys {
+    lappend keyed [list [expr {$width >= $height ? $x : $y}] $pin]
+  }
+  set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+                 [cluster [lrange $sorted $half end] $size $span]]
+}
+
+# Centre of a list of pins
+proc centre {pins} {
+  set x 0
+  set y 0
+  foreach pin $pins {
+    lassign [$pin getAvgXY] -> pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+# Clone the clock gates down to leaf clusters
+# Each clone drives at most 24 flops within 25 um from their centre, in place
+# of a leaf buffer, so that a gated flop passes as many stages as a free one.
+# A clone shares the clock, enable and scan enable nets of its gate.
+set cluster_size 24
+set cluster_span [ord::microns_to_dbu 25.0]
+set gates [lmap inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {set inst} else continue
+}]
+set clones 0
+foreach gate $gates {
+  set gated [[$gate findITerm GCLK] getNet]
+  set loads [lmap pin [$gated getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
+  set index 0
+  foreach group [cluster $loads $cluster_size $cluster_span] {
+    if {$index == 0} {
+      set inst $gate
+    } else {
+      set inst [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_$index"]
+      foreach name {CLK ENA SE} {
+        [$inst findITerm $name] connect [[$gate findITerm $name] getNet]
+      }
+      set net [odb::dbNet_create $block "[$gated getName]_$index"]
+      $net setSigType CLOCK
+      [$inst findITerm GCLK] connect $net
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $net
+      }
+      incr clones
+    }
+    $inst setLocation {*}[centre $group]
+    $inst setPlacementStatus PLACED
+    incr index
+  }
+}
+puts "Clock gates: [llength $gates], clones added: $clones"
+
+# Size the clock gates by their fanout
+set sizes [dict create]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set fanout [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+  if {$fanout <= 8} {
+    set size 2
+  } elseif {$fanout <= 16} {
+    set size 3
+  } else {
+    set size 4
+  }
+  $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_SL]
+  dict incr sizes ICGx$size
+}
+puts "Clock gate sizes: $sizes"
+
+# Put the free flops behind cluster buffers
+# Like the clock gates, these stand one stage above the flops.
+set buffer_master [$db findMaster BUFx4f_ASAP7_75t_SL]
+set roots [list $root_net]
+foreach port {clk_link clk_px clk_ring} {
+  lappend roots [[$block findBTerm $port] getNet]
+}
+set count 0
+foreach net $roots {
+  set flops [lmap pin [$net getITerms] {
+    if {[$pin isInputSignal] && [regexp {^(SDF|DFF)} [[[$pin getInst] getMaster] getName]]} {set pin} else continue
+  }]
+  foreach group [cluster $flops $cluster_size $cluster_span] {
+    set buffer [odb::dbInst_create $block $buffer_master clkbuf_cluster_$count]
+    set branch [odb::dbNet_create $block clknet_cluster_$count]
+    $branch setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach pin $group {
+      $pin disconnect
+      $pin connect $branch
+    }
+    $buffer setLocation {*}[centre $group]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+}
+puts "Free flop clusters: $count"
+
+# Give each macro a clock buffer beside its clock pins
+# The macro then sits at the depth of the flops, and its 25 fF pin stays off
+# the tree builder's nets.
+set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+set count 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
   }
-  foreach pin [$inst getITerms] {
-    if {[[$pin getMTerm] getSigType] eq "CLOCK" || [[$pin getMTerm] getName] in {clk rclk wclk}} {
-      if {[$pin getNet] ne "NULL"} {
-        lappend macro_clocks $pin [$pin getNet]
-        $pin disconnect
-      }
-    }
-  }
-}
-puts "Macro clock pins taken off the tree: [expr {[llength $macro_clocks] / 2}]"
-
-# Size the clock gates by their fanout
-# Synthesis maps every gate to ICGx1, which is slow on the subtree below it and
-# opens skew between gated and free branches.
-set resized 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_L"} {
+  set pins [lmap pin [$inst getITerms] {
+    if {[[$pin getMTerm] getName] in {clk rclk wclk} && [$pin getNet] ne "NULL"} {set pin} else continue
+  }]
+  if {[llength $pins] == 0} {
     continue
   }
-  set sinks [llength [[[$inst findITerm GCLK] getNet] getITerms]]
-  if {$sinks > 32} {
-    set size 4
-  } elseif {$sinks > 8} {
-    set size 2
-  } else {
-    continue
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_cluster_macro_$count]
+  set branch [odb::dbNet_create $block clknet_cluster_macro_$count]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+  [$buffer findITerm Y] connect $branch
+  foreach pin $pins {
+    $pin disconnect
+    $pin connect $branch
   }
-  $inst swapMaster [$db findMaster ICGx${size}_ASAP7_75t_L]
-  incr resized
+  $buffer setLocation {*}[centre $pins]
+  $buffer setPlacementStatus PLACED
+  incr count
 }
-puts "Clock gates upsized: $resized"
+puts "Macro clock buffers: $count"
 detailed_placement
 
-# Build the trees
-# Balancing levels keeps the gated subtrees at the depth of the free ones.
-# The clock nets get no wider spacing rule, because global routing at this
-# density drops it net by net to relieve congestion and takes many extra
-# passes doing so.
+# Build the trees down to the cluster drivers
+# The tree builder gives every gated net a tree of its own and delays the
+# other branches to match, so the clock gates and cluster buffers are cut off
+# from their loads while it runs and take their place among its sinks.
+set drivers [lmap inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [string match clkbuf_cluster_* [$inst getName]]} {set inst} else continue
+}]
+set cut {}
+foreach inst $drivers {
+  set pin [$inst getFirstOutput]
+  lappend cut $pin [$pin getNet]
+  $pin disconnect
+}
 estimate_parasitics -placement
 clock_tree_synthesis \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
-  -sink_clustering_enable \
-  -balance_levels \
+  -root_buf BUFx16f_ASAP7_75t_SL \
+  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -no_insertion_delay \
+  -dont_use_dummy_load \
   -apply_ndr none \
   -repair_clock_nets
+foreach {pin net} $cut {
+  $pin connect $net
+}
 
-# Hang the macro clock pins on the register tree
-# Each macro gets a leaf buffer of its own beside the nearest register leaf
-# buffer, driven from the same net, so that it is clocked with the registers
-# around it and its pin load stays off their leaf.
-proc leaf_buffers {net} {
-  set leaves {}
-  set flops 0
+# Split the last tree nets by location
+# The tree builder places its last buffers on a regular pattern, and in the
+# channels between the line buffer macros some loads stood up to 85 um away.
+# Each last net is cut into clusters of at most 12 loads within 20 um, and
+# each further cluster gets a copy of the buffer at its centre, driven by the
+# same net.
+set added 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_cluster_* [$inst getName]]} {
+    continue
+  }
+  set output [[$inst getFirstOutput] getNet]
+  set loads [lmap pin [$output getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
+  set last 1
+  foreach pin $loads {
+    if {[string match clkbuf_* [[$pin getInst] getName]] && ![string match clkbuf_cluster_* [[$pin getInst] getName]]} {
+      set last 0
+    }
+  }
+  if {!$last || [llength $loads] < 2} {
+    continue
+  }
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach group [cluster $loads 12 [ord::microns_to_dbu 20.0]] {
+    if {$index == 0} {
+      set buffer $inst
+    } else {
+      set buffer [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+      set branch [odb::dbNet_create $block "[$output getName]_$index"]
+      $branch setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $branch
+      foreach pin $group {
+        $pin disconnect
+        $pin connect $branch
+      }
+      $buffer setPlacementStatus PLACED
+      incr added
+    }
+    $buffer setLocation {*}[centre $group]
+    incr index
+  }
+}
+puts "Tree buffers added by splitting: $added"
+
+# Balance the cluster drivers by size
+# Each driver whose flops are more than 8 ps from its clock's median is made
+# one size larger or smaller, three times over. An ICGx1 drives at most 8
+# flops, because with more its clock slew passed 60 ps at TT.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc mean_arrival {net} {
+  set sum 0.0
+  set count 0
   foreach pin [$net getITerms] {
-    if {[$pin isOutputSignal]} {
-      continue
+    if {[$pin isInputSignal]} {
+      set sum [expr {$sum + [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise]}]
+      incr count
     }
-    set master [[[$pin getInst] getMaster] getName]
-    if {[regexp {^(SDF|DFF)} $master]} {
-      incr flops
-    } elseif {[string match BUF* $master]} {
-      set output [[[$pin getInst] findITerm Y] getNet]
-      if {$output ne "NULL"} {
-        lappend leaves {*}[leaf_buffers $output]
+  }
+  return [expr {$sum / $count}]
+}
+set ladders {
+  {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  {BUFx12f BUFx16f BUFx24}
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set arrivals [dict create]
+  foreach inst $drivers {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set clock [get_name [lindex [get_property [get_pins "[$inst getName]/$input"] clocks] 0]]
+    dict lappend arrivals $clock [list $inst [mean_arrival [[$inst getFirstOutput] getNet]]]
+  }
+  set resized 0
+  dict for {clock items} $arrivals {
+    set sorted [lsort -real -index 1 $items]
+    set median [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    foreach item $items {
+      lassign $item inst arrival
+      set step [expr {$arrival > $median + 8.0 ? 1 : $arrival < $median - 8.0 ? -1 : 0}]
+      if {$step == 0} {
+        continue
+      }
+      regexp {^(.*)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> cell vt
+      set fanout [expr {[llength [[[$inst getFirstOutput] getNet] getITerms]] - 1}]
+      foreach ladder $ladders {
+        set position [lsearch -exact $ladder $cell]
+        if {$position < 0} {
+          continue
+        }
+        set next [lindex $ladder [expr {$position + $step}]]
+        if {$position + $step >= 0 && $next ne "" && !($next eq "ICGx1" && $fanout > 8)} {
+          $inst swapMaster [$db findMaster ${next}_ASAP7_75t_$vt]
+          incr resized
+        }
+        break
       }
     }
+    puts [format "  round %d %-9s median %.1f ps" $round $clock $median]
   }
-  if {$flops > 0} {
-    foreach pin [$net getITerms] {
-      if {[$pin isOutputSignal]} {
-        lappend leaves [$pin getInst]
-      }
-    }
-  }
-  return $leaves
-}
-set macro_buffer_master [$db findMaster BUFx12_ASAP7_75t_L]
-set macro_count 0
-set macro_pins [dict create]
-foreach {pin net} $macro_clocks {
-  dict lappend macro_pins [[$pin getInst] getName] [list $pin $net]
-}
-dict for {macro pins} $macro_pins {
-  lassign [lindex $pins 0] pin net
-  lassign [$pin getAvgXY] -> pin_x pin_y
-  set best ""
-  foreach leaf [leaf_buffers $net] {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $leaf
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    puts "Error: no register leaf found for $macro"
-    exit 1
-  }
-  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_count]
-  set branch [odb::dbNet_create $block clknet_macro_$macro_count]
-  $branch setSigType CLOCK
-  [$buffer findITerm A] connect [[$best findITerm A] getNet]
-  [$buffer findITerm Y] connect $branch
-  foreach item $pins {
-    [lindex $item 0] connect $branch
-  }
-  $buffer setLocation {*}[$best getLocation]
-  $buffer setPlacementStatus PLACED
-  incr macro_count
-  puts [format "  %s on clkbuf_macro_%d beside %s, %.1f um from its clock pin" $macro [expr {$macro_count - 1}] \
-    [$best getName] [ord::dbu_to_microns $best_distance]]
+  puts "Balance round $round: $resized drivers resized"
 }
 
 # Put each lane's valid flop and tx_clk inverter on its output gate's leaf
@@ -198,91 +362,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
   puts "  lane $lane leaf [$leaf getName]"
 }
 
-# Trim the delay chains ahead of the register trees
-# The tree builder delays each register tree to match its estimate of the
-# clock gate branches, and the estimate has come out up to 100 ps high at the
-# slow corner. Buffers are taken off the end of the chain while that narrows
-# the spread of arrivals over all registers of the clock.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc arrival {pin} {
-  return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
-}
-proc trim_delay_chain {clock} {
-  global block
-  set chain {}
-  set top [$block findInst clkbuf_regs_0_$clock]
-  if {$top eq "NULL"} {
-    return
-  }
-  set net [[$top findITerm A] getNet]
-  while {[llength [$net getITerms]] == 2} {
-    set driver [lindex [lmap pin [$net getITerms] {if {[$pin isOutputSignal]} {$pin getInst} else continue}] 0]
-    if {$driver eq "" || ![string match delaybuf_* [$driver getName]]} {
-      break
-    }
-    set chain [linsert $chain 0 $driver]
-    set net [[$driver findITerm A] getNet]
-  }
-  if {[llength $chain] == 0} {
-    return
-  }
-
-  # Measure the chain
-  set first [get_pins [[lindex $chain 0] getName]/A]
-  set last [get_pins [[lindex $chain end] getName]/Y]
-  set step [expr {([arrival $last] - [arrival $first]) / [llength $chain]}]
-
-  # Split the register arrivals into register tree and gated branches
-  set tree {}
-  set gated {}
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {[string match ICG* [[[$db_pin getInst] getMaster] getName]]} {
-      continue
-    }
-    set net [$db_pin getNet]
-    if {[string match "*_regs" [$net getName]]} {
-      lappend tree [arrival $pin]
-    } else {
-      lappend gated [arrival $pin]
-    }
-  }
-  if {[llength $tree] == 0 || [llength $gated] == 0} {
-    return
-  }
-  set tree_min [tcl::mathfunc::min {*}$tree]
-  set tree_max [tcl::mathfunc::max {*}$tree]
-  set gated_min [tcl::mathfunc::min {*}$gated]
-  set gated_max [tcl::mathfunc::max {*}$gated]
-  set best 0
-  set best_spread ""
-  for {set count 0} {$count <= [llength $chain]} {incr count} {
-    set shift [expr {$count * $step}]
-    set spread [expr {max($gated_max, $tree_max - $shift) - min($gated_min, $tree_min - $shift)}]
-    if {$best_spread eq "" || $spread < $best_spread - 1.0} {
-      set best $count
-      set best_spread $spread
-    }
-  }
-  puts [format "%s: register tree %.1f to %.1f ps, gated %.1f to %.1f ps, %d of %d chain buffers removed (%.1f ps each)" \
-    $clock $tree_min $tree_max $gated_min $gated_max $best [llength $chain] $step]
-
-  # Remove buffers from the register end of the chain
-  foreach inst [lrange [lreverse $chain] 0 [expr {$best - 1}]] {
-    set input [[$inst findITerm A] getNet]
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    foreach pin [$output getITerms] {
-      $pin disconnect
-      $pin connect $input
-    }
-    odb::dbNet_destroy $output
-  }
-}
-foreach clock {clk_core clk_link clk_px clk_ring} {
-  trim_delay_chain $clock
-}
 detailed_placement
 write_db $build/4_1_tree.odb
 
@@ -330,10 +409,17 @@ report_clocks "Clocks after tree synthesis"
 # Scan enable must reach this step as the placement's buffer tree, because
 # repair_design buffers a net of 17,000 loads as a chain. Hold carries a
 # margin because flat sign-off timing reads hold a few ps worse than the
-# flow's estimate.
+# flow's estimate. Most scan shift paths between neighbouring flops have
+# under 15 ps of hold slack, so the margin sets the hold buffer count: 8 ps
+# gave 3,038 buffers and 15 ps gave 7,125.
 repair_design
 repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 15 -max_buffer_percent 20
+repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+
+# Repair setup once more
+# With both corners loaded the lane ports read worse than alone, and the
+# first pass stops on them before it reaches the last clk_core paths.
+repair_timing -setup -setup_margin 0 -repair_tns 100
 
 # Legalize
 detailed_placement
