@@ -116,12 +116,14 @@ database.
        unbalanced, and a tree with 72 clock gates on this kit gave 84 ps of
        skew against the 80 ps target.
      - serious
-     - A placed root buffer drives a tree that the tree builder makes whole,
-       gated nets included, with clock gates at leaf-cluster level.
+     - A placed root buffer drives one tree per clock whose only sinks are
+       the clock gates, cloned to leaf clusters, and cluster buffers for the
+       free flops and the macros.
      - skew script for every domain and every gated branch after clock tree
        synthesis
-     - open: clk_core skew 134 ps at the registers after the clock tree
-       (r04)
+     - open: clk_core skew 122 ps after the r08 tree, whose gates sat at
+       the top of their branches; the tree with gates cloned to leaf
+       clusters gave 75.6 ps before routing (r09)
    * - DR-9
      - With bare word pointers, a writer in block row r+1 at block i and a
        raster reader in row r at a later word each wait for the other.
@@ -158,8 +160,9 @@ database.
        its own entry with its reason, and each synchronizer's first stage is
        followed in its chain by its own second stage.
      - crossings check in func and shift, floorplan check of the chains
-     - floorplan check of the chains in CI (r02); the crossings check
-       has not run
+     - floorplan check of the chains in CI (r02); crossings passes in
+       func on the routed layout (r08), and the check does not search the
+       shift mode, so the shift entry stands on its reason
    * - DR-13
      - The forwarded clocks had no spread budget, and a clk_px tree that
        meets 80 ps of skew can spread the four tx_clk pins by 95 to 100 ps.

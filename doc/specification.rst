@@ -704,24 +704,26 @@ the workload's power.
 Clock trees
 -----------
 
-clk_core enters at the middle of the west edge. A placed root buffer drives a
-tree that the tree builder makes whole, every gated net included, of LVT
-buffers with clock wires estimated on M5, so that gated and free branches are
-balanced together. Clock gates sit at leaf-cluster level, and skew is reported
-for each gated branch. Macro clock pins join the register tree. The targets at
-the slow corner are 350 ps of insertion delay on clk_core and clk_px and 80 ps
-of skew in every domain.
+clk_core enters at the middle of the west edge, where a placed root buffer
+drives one tree per clock, with clock wires estimated on M5. Every clock
+gate is cloned into leaf clusters of at most 24 flops within 25 um, the free
+flops get cluster buffers of their own, and each macro gets a buffer at its
+clock pins. These cluster drivers are the only sinks of the tree, so every
+flop and macro sits one stage below it, gated or not, and skew is reported
+for each gated branch. The cluster drivers are sized toward the clock's
+median arrival. The targets at the slow corner are 350 ps of insertion delay
+on clk_core and clk_px and 80 ps of skew in every domain.
 
-clk_px has a local tree in the east strip. Each lane's output flops and its
-tx_clk inverter hang on the same leaf buffer, so data and forwarded clock
-share the whole tree except the last stage. The four lane leaves are held
-within 50 ps of each other at both corners with derates, which leaves margin
-under the 100 ps limit on the forwarded clocks. clk_link and clk_ring have
-small local trees.
+clk_px has a local tree in the east strip. Each lane's valid flop and its
+tx_clk inverter hang on the net that drives the lane's output clock gate, so
+data and forwarded clock share the whole tree except the last stage. The
+four lane leaves are held within 50 ps of each other at both corners with
+derates, which leaves margin under the 100 ps limit on the forwarded clocks.
+clk_link and clk_ring have small local trees.
 
-Flops and clock buffers are LVT, and SLVT cells go to critical paths only, so
-that SLVT stays within 35% of all cells.
-
+Flops are LVT and clock cells are SLVT, because LVT clock cells left 376 ps
+of insertion delay at the slow corner. SLVT cells otherwise go to critical
+paths only, so that SLVT stays within 35% of all cells.
 
 Sizes and margins
 =================

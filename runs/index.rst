@@ -4,7 +4,24 @@ Runs
 Each row is one run of the flow or of the function checks. WNS and TNS are
 clk_core setup at the SS corner unless the row says otherwise; hold is at
 the FF corner. Figures before the clock tree use ideal clocks. The record of
-each run is in the file of its name.
+each run is in the file of its name. runs/signoff.csv holds the main
+figures of the last run recorded by ``signoff run --record``, which writes
+it.
+
+RTL freeze
+----------
+
+The RTL is frozen at ed913ff. The runs since then (r07, r08) asked for no
+RTL change: the worst setup path of r08 is the prediction loop behind a hold
+buffer, which comes from the clock tree, and the sign-off run of r08
+measured coverage of 99.50% of lines and 98.26% of branches on this RTL. The
+last RTL change was r07's copy of predict_select for each colour component,
+asked for by the r03 path report (the select register's fanout cost 296 ps
+at placement). From here, an RTL change needs a reason from a report, a
+review or a failing test.
+
+Table
+-----
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +99,12 @@ each run is in the file of its name.
      - not run
      - not run
      - 63,894 cells, 23,557 um2
+   * - r08
+     - 937a49b
+     - GDS and whole sign-off
+     - -97.2 (sign-off)
+     - -9,348 (sign-off)
+     - -19.9 (sign-off)
+     - 0
+     - 0
+     - 83,561 cells, 13,566 um2

@@ -11,49 +11,53 @@ coding follows the structure of VESA VDC-M, but the decoder is not claimed to
 conform to VDC-M: the *vdcm_decoder specification* (doc/specification.rst)
 defines every code and rule that it decodes.
 
-![Placed layout, run r07](runs/r07_place.png)
+![Routed layout, run r08](runs/r08_route.png)
 
-The placed block (run r07): the four line-buffer macros along the north
-edge in two mirrored pairs, the balance FIFO macros on the south edge, the
-link pins west and the lane pins east.
+The routed block (run r08, M3 to M7 without the supply mesh): the four
+line-buffer macros along the north edge in two mirrored pairs, the balance
+FIFO macros on the south edge, the link pins west and the lane pins east.
 
 ## Status
 
-The block is **not signed off**. The sign-off command has been run for lock,
-design, bench, coverage and mutants, which pass, and in its early form on the
-placed database, which passes. The flow has reached the clock tree (run r04)
-and global routing (run r05), where it overflows, so there is no routed
-database, GDS or whole sign-off run yet. Every open item is in
-signoff/pending. The RTL is not frozen.
+The block is **not signed off**. The flow runs from RTL to GDS, and the
+sign-off command has been run whole on the first routed layout (run r08), in
+both modes at SS, TT and FF. DRC, LVS, routing, antennas, the power grid, IR
+drop, power, crossings, equivalence, gate-level simulation, coverage and
+mutants pass there. Timing, clock slew and signal slew are open: setup
+misses by 97 ps at SS and hold by 20 ps at FF, both caused by the first
+clock tree, which the flow has since replaced (runs r08). Every open item is
+in signoff/pending with its figure.
 
-The placed timing at the core clock was within 5% of the period on the first
-RTL (r02, -52 ps). A single timing-driven placement pass, taken to save
-time, and the fanout of the prediction loop's select register cost 296 ps at
-placement (r03). With both fixed, the placed clk_core slack is +15.7 ps (r07).
+The RTL is frozen at ed913ff (runs/index.rst). An RTL change now needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures before the clock tree use ideal clocks. SS is 0.63 V and 100 C.
+Figures are from the sign-off run of r08 unless the row names another
+source. SS is 0.63 V and 100 C.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` | not run whole; early run passes | r03 |
-| clk_core setup at SS | 0 ps slack (5% of the period at placement) | +15.7 ps placed on the current RTL; -10.1 ps after the clock tree on the r02 database | r07, r04 |
-| Hold at FF | 0 ps slack | -47.6 ps after the clock tree | r04 |
-| Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | r06 |
-| Lane window, each lane, SS and FF | +-700 ps at the pins | met, 23.8 ps least setup margin | r04 |
-| Forwarded clock spread | 100 ps | 0.8 ps at SS, 1.0 ps at FF | r04 |
-| Skew per domain at SS | 80 ps | clk_core 139, clk_px 91, clk_link 15, clk_ring 6 ps | r04 |
-| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 555 ps, clk_px 174 ps | r04 |
-| SLVT share | 35% of cells | 0.97% | r04 |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um die, 1.597, 52.99% | r07 |
-| M7 reservation | a third of the M7 tracks | 1,408 of 4,229 tracks (33.3%) | r03 |
-| Routing layers | signals M2 to M7, M8 and M9 for power | not routed yet | r05 |
-| Static IR drop | 2.5% per rail | not measured | - |
-| Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 63,893 synthesized, 63,894 placed, 78,747 after hold repair (r02 database) | r07, r04 |
-| Coverage | 90% of lines and branches | 99.50% lines, 98.26% branches | r06 |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | r06 |
-| CI time | 20 minutes | about 40 minutes | r03 |
+| Sign-off | SIGNOFF PASS in `func` and `shift` | open: slack, clocks, electrical; the rest pass | r08 |
+| clk_core setup at SS | 0 ps slack | -97.2 ps (354 endpoints) | r08 |
+| Hold at FF | 0 ps slack | -19.9 ps (39 endpoints) | r08 |
+| Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | r08 |
+| Lane window, each lane, SS and FF | +-700 ps at the pins | lane 3 misses by 17.5 ps at SS (sign-off); project check: +35.8, +36.1, +37.3 and -6.2 ps at SS, +62.0 ps or more at FF | r08 |
+| Forwarded clock spread | 100 ps | 1.7 ps at SS after the clock tree | r08 |
+| Skew per domain at SS | 80 ps | clk_core 167, clk_px 68, clk_link 1, clk_ring 5 ps (project check, routed) | r08 |
+| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 408 ps, clk_px 123 ps (project check, routed) | r08 |
+| Hold buffers | about 5,000 | 12,061 | r08 |
+| SLVT share | 35% of cells | 1.25% | r08 |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um die, 1.597, 52.99% | r08 |
+| M7 reservation | a third of the M7 tracks | 1,408 of 4,232 tracks (33.3%), none used | r08 |
+| Routing layers | signals M2 to M7, M8 and M9 for power | M2 to M7, 0 router violations | r08 |
+| DRC and LVS | no error beyond a stock block's | 0 violations on 96 of 476 windows; LVS clean | r08 |
+| Static IR drop | 2.5% per rail | 1.42% VDD, 1.35% VSS | r08 |
+| Power on the workload at TT | none set | 92.2 mW, 72.6 mW of it in the macros | r08 |
+| Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 63,885 synthesized, 63,894 placed, 83,561 routed | r08 |
+| Coverage | 90% of lines and branches | 99.50% lines, 98.26% branches | r08 |
+| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | r08 |
+| CI time | 20 minutes | 32 minutes at the last landing; placement now runs at eight threads | - |
 
 ## Tools
 
@@ -76,11 +80,16 @@ The project needs these installed tools, and uses each where it lies:
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | sign-off checks lock, design, bench and mutants; synthesis, floorplan, power grid and placement; `signoff run --early` on the placed database; the floorplan and scan check; the metastability run |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `route`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -50 ps |
 | `make bench` | the top-level testbench runs of `design.json` |
+| `make checks` | the project's checks of clock trees, lanes, SLVT share and routed layers on the final database |
+| `make checks-faults` | each project check on a damaged copy of a built database, where it must fail |
 | `make meta` | the same runs with the late-capture model of `sync_2ff` |
 | `make meta_fault` | the metastability run on a copy with a reconvergent crossing, which must fail |
 | `make xcheck` | four-state reset simulation in Icarus |
+| `make scan_shift` | shift simulation through all eight scan chains of the final database (`SCAN_SHIFT_ODB` names another) |
+| `make scan_shift_fault` | the same on a netlist with chain 3 cut, which must fail on chain 3 alone |
 | `make bench_width4` | the bench at RECON_WIDTH 4 |
 | `make cases` | writes the test cases from the reference model |
 | `make signoff` | the whole sign-off run |
