@@ -28,6 +28,20 @@ proc limit {name default {kind maximum}} {
   return $value
 }
 
+# Extract a routed database into a SPEF
+# Parasitics that extract_parasitics leaves in memory do not reach the timer
+# here, so they go through a SPEF, which read_spef then annotates. The vias
+# get the resistances of the platform's RC settings first, because the
+# technology LEF has none.
+proc extract_routed {platform spef} {
+  foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+}
+
 # Load the database at one corner
 # openroad passes no arguments to a script, so ODB and SPEF come from the
 # environment. Only one corner is loaded, because with several a generated
@@ -88,7 +102,10 @@ proc load_timing {corner} {
     read_spef $spef
     set parasitics "SPEF $spef"
   } elseif {$routed} {
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] "$check.[pid].spef"]
+    extract_routed $platform $spef
+    read_spef $spef
+    file delete $spef
     set parasitics "extracted from the routed wires"
   } else {
     source $platform/setRC.tcl

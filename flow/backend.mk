@@ -39,15 +39,25 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 
 route: $(BUILD_DIR)/5_route.odb
 
-# Final database, netlist, GDS and picture
+# Final database, netlist, parasitics, timing, GDS and picture
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/finish.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(SDC_FILE) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)
+	@grep -E '^(Nets without|Nets renamed)' $(BUILD_DIR)/finish.log
+	@echo "final_timing: logs in $(BUILD_DIR)/final_timing_SS.log and final_timing_FF.log"
+	for corner in SS FF; do \
+	  CORNER=$$corner QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+	    flow/final_timing.tcl > $(BUILD_DIR)/final_timing_$$corner.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/final_timing_$$corner.log; exit 1; }; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD_DIR)/final_timing_$$corner.log; then \
+	    echo "final_timing_$$corner.log: constraint matches nothing"; exit 1; fi; \
+	done
+	@grep -hE '^  (SS|FF) ' $(BUILD_DIR)/final_timing_SS.log $(BUILD_DIR)/final_timing_FF.log
 	@echo "gds: log in $(BUILD_DIR)/gds.log"
 	timeout 1800 klayout -zz -r flow/gds.py -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -rd design=$(DESIGN) \
 	  > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
-	@grep -E '^(  (slow|fast) |Nets without|gds: )' $(BUILD_DIR)/finish.log $(BUILD_DIR)/gds.log
+	@grep -E '^gds: ' $(BUILD_DIR)/gds.log
 
 finish: $(BUILD_DIR)/6_final.gds

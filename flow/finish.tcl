@@ -4,23 +4,10 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Read the slow and fast corners
-suppress_message STA 1212
-suppress_message STA 1111
-define_corners slow fast
-foreach {corner name} {slow SS fast FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${name}_nldm_2\[12\]*.lib*]] {
-      read_liberty -corner $corner $lib
-    }
-  }
-  foreach macro {fakeram7_256x256 fakeregfile_128x64} {
-    read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
-  }
-}
+# Read the routed database
+# Nothing here is timed, so no library is read. Timing of the extracted
+# layout follows in final_timing.tcl, one corner a session.
 read_db $build/5_route.odb
-read_sdc $build/5_route.sdc
-source $platform/setRC.tcl
 set block [ord::get_db_block]
 
 # Rename nets that share an instance's name
@@ -61,28 +48,25 @@ if {$unrouted > 0} {
 }
 check_antennas -report_file $build/6_final_antennas.rpt
 
-# Extract and time both corners
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-puts "\nTiming of the extracted layout"
-foreach corner {slow fast} {
-  foreach delay {max min} {
-    foreach clock {clk_core clk_px clk_link clk_ring tx_clk0 tx_clk1 tx_clk2 tx_clk3} {
-      set worst [find_timing_paths -path_delay $delay -scenes $corner -path_group $clock -group_path_count 1]
-      if {[llength $worst] == 0} {
-        continue
-      }
-      set wns [get_property [lindex $worst 0] slack]
-      set tns 0.0
-      set failing [find_timing_paths -path_delay $delay -scenes $corner -path_group $clock \
-        -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
-      foreach path $failing {
-        set tns [expr {$tns + [get_property $path slack]}]
-      }
-      puts [format "  %-4s %-3s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" $corner $delay $clock \
-        $wns $tns [llength $failing]]
-    }
-  }
-  report_clock_skew -setup -scenes $corner -digits 1
+# Extract the routed wires
+# The parasitics go to a SPEF for the timing sessions, because those that
+# extract_parasitics leaves in memory do not reach the timer, which then read
+# r08's setup 232 ps better than the sign-off did. The vias get the
+# resistances of the platform's RC settings first, because the technology
+# LEF has none.
+foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3} {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_design_area
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# Draw the routed layout
+save_image -width 1600 \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Layers/M1 false} \
+  -display_option {Layers/M2 false} \
+  -display_option {Layers/M8 false} \
+  -display_option {Layers/M9 false} \
+  $build/6_final.png

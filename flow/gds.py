@@ -58,23 +58,4 @@ for cell in stream.each_cell():
 stream.write(f"{build_dir}/6_final.gds")
 print(f"gds: wrote {build_dir}/6_final.gds, {stream.cells()} cells")
 
-# Draw the routed layout
-view = pya.LayoutView()
-view.load_layout(f"{build_dir}/6_final.gds", True)
-view.load_layer_props(f"{platform_dir}/KLayout/asap7.lyp")
-
-# Show M3 to M7 only
-# The supply mesh above and the rails and cells below would cover them.
-layer = view.begin_layers()
-while not layer.at_end():
-    properties = layer.current().dup()
-    if properties.source_layer < 30 or properties.source_layer >= 80:
-        properties.visible = False
-        view.set_layer_properties(layer, properties)
-    layer.next()
-view.max_hier()
-view.zoom_fit()
-view.save_image(f"{build_dir}/6_final.png", 1200, 750)
-print(f"gds: wrote {build_dir}/6_final.png")
-
 sys.exit(1 if errors else 0)
