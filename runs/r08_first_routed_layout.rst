@@ -153,15 +153,28 @@ arrival of 462 ps at SS.
 Project checks
 --------------
 
-On 6_final.odb, extracted by OpenROAD: clk_core 240.5 to 407.9 ps at SS
-(167.4 ps of skew, FAIL), clk_px 68.4 ps, clk_link 0.9 ps and clk_ring 5.3
-ps; lane setup at SS +35.8, +36.1, +37.3 and -6.2 ps (lane 3 fails), and all
-four lanes pass at FF (+62.0 ps or more); SLVT 1.25% of cells; every signal
-wire on M2 to M7 and none in the 1,408 reserved M7 tracks. The scan shift
-simulation passed on every chain of 4_cts.odb and 6_final.odb. The lane
-check read the same latency (97.2 ps) at all four tx_clk pins of the routed
-layout, where the clock tree stage read a spread of 1.7 ps. This has not been
-explained yet.
+The project checks first ran on 6_final.odb with OpenROAD's extraction left
+in memory, which the timer does not read. They reported clk_core at 240.5
+to 407.9 ps, the same latency at all four tx_clk pins, and lane setup 11 to
+19 ps better than the sign-off's. Run again with the extraction read back
+from a SPEF (8ce2892), at SS::
+
+   clk_core     16710      429.5      608.5      179.0 FAIL skew, insertion
+   clk_link      1066      169.7      186.6       16.9 pass
+   clk_px         147       84.1      177.6       93.5 FAIL skew
+   clk_ring        96      129.0      136.3        7.3 pass
+
+   lane   SS setup  SS hold  FF setup  FF hold
+      0       22.3    255.1      81.2    228.3
+      1       17.4    264.2      79.2    233.1
+      2       18.3    255.3      80.0    228.7
+      3      -17.5    253.5      55.6    227.6
+   tx_clk spread 2.8 ps at the pins at SS, 2.4 ps at FF
+
+Lane 3 misses at SS by the same 17.5 ps as in the sign-off. SLVT is 1.25%
+of the cells, and every signal wire is on M2 to M7 with none in the 1,408
+reserved M7 tracks. The scan shift simulation passed on every chain of
+4_cts.odb and 6_final.odb.
 
 Next
 ----

@@ -42,10 +42,10 @@ source. SS is 0.63 V and 100 C.
 | clk_core setup at SS | 0 ps slack | -97.2 ps (354 endpoints) | r08 |
 | Hold at FF | 0 ps slack | -19.9 ps (39 endpoints) | r08 |
 | Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | r08 |
-| Lane window, each lane, SS and FF | +-700 ps at the pins | lane 3 misses by 17.5 ps at SS (sign-off); project check: +35.8, +36.1, +37.3 and -6.2 ps at SS, +62.0 ps or more at FF | r08 |
-| Forwarded clock spread | 100 ps | 1.7 ps at SS after the clock tree | r08 |
-| Skew per domain at SS | 80 ps | clk_core 167, clk_px 68, clk_link 1, clk_ring 5 ps (project check, routed) | r08 |
-| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 408 ps, clk_px 123 ps (project check, routed) | r08 |
+| Lane window, each lane, SS and FF | +-700 ps at the pins | +22.3, +17.4, +18.3 and -17.5 ps at SS, +55.6 ps or more at FF (project check); lane 3 misses in the sign-off too | r08 |
+| Forwarded clock spread | 100 ps | 2.8 ps at SS, 2.4 ps at FF | r08 |
+| Skew per domain at SS | 80 ps | clk_core 179, clk_px 94, clk_link 17, clk_ring 7 ps (project check, routed) | r08 |
+| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 609 ps, clk_px 178 ps (project check, routed) | r08 |
 | Hold buffers | about 5,000 | 12,061 | r08 |
 | SLVT share | 35% of cells | 1.25% | r08 |
 | Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um die, 1.597, 52.99% | r08 |
