@@ -106,10 +106,12 @@ Detailed routing and finish
    Nets without wires: 0
    Design area 26048 um^2 59% utilization.
 
-The flow's own extraction (OpenROAD's rcx rules, one set for both corners)
-gave clk_core setup +135.3 ps at SS and hold -131.5 ps at SS and -88.6 ps at
-FF, with 5,228 hold failures at FF. The sign-off run below extracts the
-layout itself and is the figure that counts.
+The finish stage's own timing read clk_core setup +135.3 ps at SS and hold
+-131.5 ps at SS. These figures are wrong: the parasitics that
+extract_parasitics left in memory never reached the timer. Written to a SPEF
+and read back, one corner a session, the same layout reads setup -97.2 ps
+at SS and hold -19.9 ps at FF, the sign-off's figures, and the finish stage
+does so since 8ce2892.
 
 Sign-off
 --------
