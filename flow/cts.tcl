@@ -412,14 +412,19 @@ report_clocks "Clocks after tree synthesis"
 # flow's estimate. Most scan shift paths between neighbouring flops have
 # under 15 ps of hold slack, so the margin sets the hold buffer count: 8 ps
 # gave 3,038 buffers and 15 ps gave 7,125.
+# Setup is repaired to a margin, and hold buffers keep 120 ps of setup
+# slack, because placement parasitics read paths 80 ps better than global
+# routing and 110 ps better than the sign-off (r10). Without that, hold
+# buffers landed on the prediction loop, whose setup then failed by 116 ps
+# after global routing.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 8 -max_buffer_percent 20
+repair_timing -setup -setup_margin 50 -repair_tns 100
+repair_timing -hold -hold_margin 8 -setup_margin 120 -max_buffer_percent 20
 
 # Repair setup once more
 # With both corners loaded the lane ports read worse than alone, and the
 # first pass stops on them before it reaches the last clk_core paths.
-repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -setup -setup_margin 50 -repair_tns 100
 
 # Legalize
 detailed_placement

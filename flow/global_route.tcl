@@ -84,9 +84,11 @@ set_thread_count $::env(NUM_THREADS)
 estimate_parasitics -global_routing
 puts "\nTiming after global routing"
 report_slack
+# Setup carries 30 ps, the gap between global routing and the sign-off's
+# extraction on r08 (-67.0 against -97.2 ps), and hold buffers keep it.
 repair_design
-repair_timing -setup -setup_margin 0 -repair_tns 100
-repair_timing -hold -hold_margin 10 -max_buffer_percent 20
+repair_timing -setup -setup_margin 30 -repair_tns 100
+repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
