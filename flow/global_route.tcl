@@ -89,6 +89,11 @@ report_slack
 repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 20
+
+# Repair slew once more
+# Hold buffers are weak drivers, and on r10 they left 236 scan inputs with up
+# to 577 ps of slew against the 320 ps limit.
+repair_design
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
