@@ -108,3 +108,21 @@ Table
      - 0
      - 0
      - 83,561 cells, 13,566 um2
+   * - r09
+     - 080e6c6
+     - clock tree (study)
+     - +1.7
+     - 0
+     - +1.7
+     - not run
+     - not run
+     - 68,603 cells
+   * - r10
+     - 080e6c6
+     - global route
+     - -115.6
+     - -17,352.5
+     - -34.6
+     - 0
+     - not run
+     - 68,603 cells before routing repair
