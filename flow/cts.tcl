@@ -405,21 +405,16 @@ proc report_clocks {title} {
 }
 report_clocks "Clocks after tree synthesis"
 
-# Repair slew and capacitance, then setup, then hold
+# Repair slew and capacitance, then setup
 # Scan enable must reach this step as the placement's buffer tree, because
-# repair_design buffers a net of 17,000 loads as a chain. Hold carries a
-# margin because flat sign-off timing reads hold a few ps worse than the
-# flow's estimate. Most scan shift paths between neighbouring flops have
-# under 15 ps of hold slack, so the margin sets the hold buffer count: 8 ps
-# gave 3,038 buffers and 15 ps gave 7,125.
-# Setup is repaired to a margin, and hold buffers keep 120 ps of setup
-# slack, because placement parasitics read paths 80 ps better than global
-# routing and 110 ps better than the sign-off (r10). Without that, hold
-# buffers landed on the prediction loop, whose setup then failed by 116 ps
-# after global routing.
+# repair_design buffers a net of 17,000 loads as a chain. Setup is repaired
+# to a margin, because placement parasitics read the worst paths 80 ps better
+# than global routing (r10). Hold waits for global routing: hold buffers
+# placed here, even those that kept 120 ps of setup slack under placement
+# parasitics, sat on the prediction loop's endpoints, whose setup then failed
+# by 116 to 144 ps after global routing (r10, r11).
 repair_design
 repair_timing -setup -setup_margin 50 -repair_tns 100
-repair_timing -hold -hold_margin 8 -setup_margin 120 -max_buffer_percent 20
 
 # Repair setup once more
 # With both corners loaded the lane ports read worse than alone, and the

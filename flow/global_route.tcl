@@ -85,10 +85,14 @@ estimate_parasitics -global_routing
 puts "\nTiming after global routing"
 report_slack
 # Setup carries 30 ps, the gap between global routing and the sign-off's
-# extraction on r08 (-67.0 against -97.2 ps), and hold buffers keep it.
+# extraction on r08 (-67.0 against -97.2 ps), and hold buffers keep it. Hold
+# is first repaired here. Its margin covers flat sign-off timing, which reads
+# hold a few ps worse than the flow, and sets the buffer count, because most
+# scan shift paths between neighbouring flops have under 15 ps of hold
+# slack: after the tree, 8 ps gave 3,010 buffers and 15 ps gave 7,125.
 repair_design
 repair_timing -setup -setup_margin 30 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 30 -max_buffer_percent 20
+repair_timing -hold -hold_margin 8 -setup_margin 30 -max_buffer_percent 20
 
 # Repair slew once more
 # Hold buffers are weak drivers, and on r10 they left 236 scan inputs with up
