@@ -126,3 +126,12 @@ Table
      - 0
      - not run
      - 68,603 cells before routing repair
+   * - r11
+     - 92d8b22
+     - global route
+     - -143.6
+     - -3,804.4
+     - -13.2
+     - 0
+     - not run
+     - 68,638 cells before routing repair
