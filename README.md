@@ -28,6 +28,14 @@ misses by 97 ps at SS and hold by 20 ps at FF, both caused by the first
 clock tree, which the flow has since replaced (runs r08). Every open item is
 in signoff/pending with its figure.
 
+The flow's scripts have moved on since r08, and their layout is not yet
+routed. The clock tree now clones every clock gate into leaf clusters and
+meets the skew, insertion and lane targets after the tree (r09, r10), but
+hold buffers placed after the tree sat on the prediction loop's endpoints,
+and global routing read clk_core at -115.6 ps (r10) and -143.6 ps (r11), so
+the gate of -50 ps stopped detailed routing. Hold is now repaired only
+after global routing.
+
 The RTL is frozen at ed913ff (runs/index.rst). An RTL change now needs a
 reason from a report, a review or a failing test.
 
