@@ -28,7 +28,7 @@ The margins took the setup misses at global routing from 462 endpoints to
 predict_select[9] through the prediction loop into current[421], and its
 second-last stage is a hold buffer from the clock tree stage::
 
-   1173.6 ^ _071122_/Y (OAI21x1_ASAP7_75t_L)
+     41.6 1173.6 ^ _071122_/Y (OAI21x1_ASAP7_75t_L)
     149.3 1322.8 ^ hold10492/Y (HB4xp67_ASAP7_75t_R)
      54.8 1377.7 ^ _071132_/Y (OA21x2_ASAP7_75t_L)
 
