@@ -39,4 +39,11 @@ because short and long paths meet ahead of the current registers and only
 the D pin can take the buffer. Hold is now repaired only after global
 routing (3c82ed9). The gate stopped detailed routing again.
 
+Setup repair at global routing ended with the worst slack of all groups at
+-48.9 ps (tx_data[107], the lane clocks read with both corners loaded), so
+clk_core was no worse than that before hold repair. Hold repair (21
+buffers, 45 cells resized), the second slew repair, legalization and
+incremental routing then took clk_core to -143.6 ps. Which of these steps
+lost the 95 ps has not been found yet.
+
 Not run: detailed routing, extraction and the sign-off.
