@@ -1,6 +1,8 @@
 # Clock tree, routing and final layout
 
 export ROUTE_THREADS ?= 8
+# Detailed routing runs alone on the machine, so it takes all but one core.
+export DETAIL_ROUTE_THREADS ?= 14
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 .PHONY: cts grt route finish
@@ -31,10 +33,10 @@ grt: $(BUILD_DIR)/5_1_grt.odb
 export ROUTE_SETUP_LIMIT_PS ?= -20
 
 $(BUILD_DIR)/route.stamp: $(BUILD_DIR)/5_1_grt.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.sdc $(BUILD_DIR)/5_1_grt_slack.txt flow/detail_route.tcl,ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS) ROUTE_THREADS=$(ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_1_grt.odb $(BUILD_DIR)/5_1_grt.sdc $(BUILD_DIR)/5_1_grt_slack.txt flow/detail_route.tcl,ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
-	$(call openroad_stage,flow/detail_route.tcl,$(BUILD_DIR)/detail_route.log,10800)
+	$(call openroad_stage,flow/detail_route.tcl,$(BUILD_DIR)/detail_route.log,14400)
 	@grep -E '^(clk_[a-z]+ setup WNS|\[INFO DRT-0199\])' $(BUILD_DIR)/detail_route.log | tail -40
 
 route: $(BUILD_DIR)/5_route.odb

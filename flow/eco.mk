@@ -20,7 +20,7 @@ endef
 # Detailed routing runs in a session of its own. When it stops with DRT-1231 (exit status 3 of
 # eco_route.tcl), a second session routes every net again from its guide.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ROUTE_THREADS=$(ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_eco_before.spef,flow/extract.tcl,$(BUILD_DIR)/eco_extract_before.log,1800)
@@ -33,7 +33,7 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	    log=$(BUILD_DIR)/eco_route_$$attempt.log; \
 	    echo "eco_route: attempt $$attempt, log in $$log"; \
 	    ECO_ROUTE_ATTEMPT=$$attempt QT_QPA_PLATFORM=offscreen timeout 14400 \
-	      openroad -no_init -no_splash -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl > $$log 2>&1; \
+	      openroad -no_init -no_splash -exit -threads $(DETAIL_ROUTE_THREADS) flow/eco_route.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \
 	    if [ $$status -ne 3 ] || [ $$attempt -eq 2 ]; then tail -20 $$log; exit 1; fi; \

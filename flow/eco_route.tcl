@@ -2,7 +2,7 @@
 
 set build $::env(BUILD_DIR)
 set attempt $::env(ECO_ROUTE_ATTEMPT)
-set_thread_count $::env(ROUTE_THREADS)
+set_thread_count $::env(DETAIL_ROUTE_THREADS)
 
 read_db $build/5_2_eco_placed.odb
 set block [ord::get_db_block]

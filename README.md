@@ -97,6 +97,7 @@ The project needs these installed tools, and uses each where it lies:
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement (8 threads), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
 | `make views` | the hand-off views from the final database into `build/vdcm_decoder/views/`, each read back by its own tool |
