@@ -71,7 +71,7 @@ routed layout is judged. SS is 0.63 V and 100 C.
 | Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 63,885 synthesized, 63,894 placed, 83,561 routed | 63,969 placed, 68,770 after the tree |
 | Coverage | 90% of lines and branches | 99.50% lines, 98.26% branches | 99.50%, 98.26% (r13) |
 | Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% (r13) |
-| CI time | 20 minutes | 29 minutes at the last landing (1,737 s, run one part after another) | the parts now run side by side; not yet measured |
+| CI time | 20 minutes | 15.9 minutes (953 s), CI on commit d3a3483 with its parts side by side (29 minutes, 1,737 s, one after another before) | met |
 
 The hand-off views (`make views`) were built and read back on r08's layout.
 
