@@ -93,9 +93,11 @@ include flow/views.mk
 # clock trees, lanes, SLVT share, routed layers, floorplan and scan, the scan shift simulation and the
 # four-state reset simulation. Each runs even when an earlier one fails, and any failure fails the target.
 SIGNOFF_CHECKS ?= checks check-floorplan scan_shift xcheck
+# SIGNOFF_ARGS passes options to the command, for example --record or --release.
+SIGNOFF_ARGS ?=
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	timeout 28800 signoff run signoff/$(DESIGN).toml || status=1; \
+	timeout 28800 signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
 	if [ $$status = 0 ]; then echo "signoff: the command and the project's checks passed"; \
 	else echo "signoff: FAILED, see above"; fi; exit $$status
