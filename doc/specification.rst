@@ -753,9 +753,12 @@ placed cells.
 
 The trunk nets of every tree, which feed tree buffers and clock gates, are
 routed on a non-default rule of the first wide width of each layer's width
-table (0.12 um on M4 and M5, 0.16 um on M6 and M7) with 0.072 um spacing, so
+table (0.12 um on M5, 0.16 um on M6 and M7) with 0.072 um spacing, so
 that insertion delay grows little from placement estimates to the routed
-layout. Leaf nets keep the default rule. The tree's own targets before
+layout. M4, which carries the trunks' short drops to their pins, keeps the
+default width, since every routing layer allows only rectangles and wide M4
+wires left violations at the vias down to the pins. Leaf nets keep the
+default rule. The tree's own targets before
 routing are 300 ps of insertion delay and 65 ps of skew, which leave margin
 under the limits.
 

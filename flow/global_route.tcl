@@ -71,9 +71,14 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # with the spacing that the table asks beside it. Their resistance then falls
 # fivefold, so insertion delay grows less from placement estimates to the
 # routed layout (534 to 609 ps in r08). Leaf nets keep the default rule.
+# M4 keeps the default width: every routing layer of the kit allows only
+# rectangles (RECTONLY), and where a wide M4 trunk met a via down to a pin
+# the router left 27 "Rect Only" violations on eight trunk nets that no
+# further iteration removed (run r17). M4 carries the trunks' short drops to
+# their pins, and M5 to M7 the long runs.
 create_ndr -name clock_trunk \
-  -width {M4 0.12 M5 0.12 M6 0.16 M7 0.16} \
-  -spacing {M4 0.072 M5 0.072 M6 0.072 M7 0.072}
+  -width {M5 0.12 M6 0.16 M7 0.16} \
+  -spacing {M5 0.072 M6 0.072 M7 0.072}
 set trunks 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {

@@ -182,7 +182,7 @@ Table
      - 65,558 cells before routing repair
    * - r17
      - ffa5c10
-     - detailed route (64 violations at iteration 13, not finished)
+     - detailed route (27 violations at iteration 20, ended with the session)
      - +108.0 (global route)
      - 0.0
      - +0.8

@@ -70,6 +70,12 @@ and 24 minutes in, when this record was written. Finish, extraction, the
 GDS, the sign-off run and the project's checks on the routed layout were
 not run in this session.
 
+The session ended 2 hours and 38 minutes into detailed routing, with 27
+violations after the twentieth iteration, and the run ended with it. Its
+routed layout was never written. The first three iterations took 27, 28 and
+25 minutes at 8 threads, which is why detailed routing now runs at 14
+(e6ad32e).
+
 The scripts and settings that built it are ffa5c10's; a rebuild from that
 commit at the default of eight threads would differ from this run only in
 the thread count of the clock tree stage.
