@@ -76,6 +76,20 @@ routed layout was never written. The first three iterations took 27, 28 and
 25 minutes at 8 threads, which is why detailed routing now runs at 14
 (e6ad32e).
 
+The count had stood at 27 for three iterations. The router's report after
+the twentieth iteration (5_route_drc.rpt-20.rpt) lists 27 violations, all
+of type "Rect Only" on M4, three on each of eight clock trunk nets (six on
+one), for example::
+
+   violation type: Rect Only
+           srcs: net:clknet_7_86__leaf_clk_core_root
+           bbox = (233.0850, 39.0480) - (233.1090, 39.0960) on Layer M4
+
+Every routing layer of the kit allows only rectangles (LEF58_RECTONLY), and
+the wide rule's 0.12 um M4 wire meets the narrower enclosure of a via down
+to a pin in an L. The trunk rule therefore no longer widens M4 (2763cc0);
+M5 to M7 keep their wide widths, and had no violation.
+
 The scripts and settings that built it are ffa5c10's; a rebuild from that
 commit at the default of eight threads would differ from this run only in
 the thread count of the clock tree stage.
