@@ -80,6 +80,7 @@ bench: $(BENCH_DIR)/bench
 
 # Project checks
 include tests/meta.mk
+include tests/tall.mk
 include tests/resets.mk
 include tests/xcheck.mk
 include tests/width4.mk

@@ -25,6 +25,12 @@ CASES = (
     ("fallback", 14, ((1, 96, FALLBACK),)),
 )
 
+# Cases too large to keep in the repository, written only when named and only outside tests/cases
+# tall: 513 block rows, the fewest at which the raster row count passes 512
+LARGE_CASES = (
+    ("tall", 15, ((513, 64, WORKLOAD), (1, 128, SHORT))),
+)
+
 
 def check_contents(name, stats):
     problems = []
@@ -102,18 +108,23 @@ def main():
     root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
     parser = argparse.ArgumentParser(description="Write the decoder test cases.")
     parser.add_argument("--out", default=os.path.join(root, "tests", "cases"))
-    parser.add_argument("cases", nargs="*", help="case names (default: all)")
+    parser.add_argument("cases", nargs="*", help="case names (default: all but the large ones)")
     arguments = parser.parse_args()
 
-    names = [case[0] for case in CASES]
+    names = [case[0] for case in CASES + LARGE_CASES]
     unknown = [name for name in arguments.cases if name not in names]
     if unknown:
         parser.error("unknown case %s" % ", ".join(unknown))
+    large = [case[0] for case in LARGE_CASES if case[0] in arguments.cases]
+    default_out = os.path.join(root, "tests", "cases")
+    if large and os.path.abspath(arguments.out) == default_out:
+        parser.error("case %s is written only to a build folder, given with --out" % ", ".join(large))
 
     total = 0
     started = time.time()
-    for name, seed, pictures in CASES:
-        if arguments.cases and name not in arguments.cases:
+    selected = arguments.cases or [case[0] for case in CASES]
+    for name, seed, pictures in CASES + LARGE_CASES:
+        if name not in selected:
             continue
         print("case %s" % name)
         case_started = time.time()

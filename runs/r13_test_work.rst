@@ -214,3 +214,165 @@ Not done or failing
   such a frame.
 - Overlapping resets of two pins, and a data-path reset during a ring reset,
   are still not run.
+
+Survivors 24, 0 and 27
+----------------------
+
+These runs follow the ones above, on the same frozen RTL. The bench gained a
+run, a check in the workload run and two slot parameters, and the case
+generator gained one case.
+
+**Mutant 24 of the default draw.** The picture width cannot be configured.
+The specification, section *Pictures, slices and blocks*, fixes a picture at
+3,840 pixels, with 240 blocks in each slice's block row, and PICTURE_ROWS is
+the only size register (1 to 1,080, interface document, section
+*Registers*). A test must therefore decode 513 full-width block rows. The
+mutant changes the outcome only for 513 to 1,024 rows. From 1,025 rows on,
+the index of the last row (1,024 to 1,079) has bit 9 at 0, so the reset
+value of 1,080 rows hides it as well.
+
+The new run ``+test=tall`` decodes the case ``tall``: 513 block rows at 64
+bits per block, then a picture of one row at 128. model/make_cases.py writes
+it (seed 15) only when it is named and only into a folder given with
+``--out``, because it holds 248,128 link words and 986,880 lane entries (35
+MB, 81 s to write). LINK_SLOT and LANE_SLOT are now parameters of the bench,
+and the run has its own build with slots of 524,288 and 1,048,576. ``make tall``
+(tests/tall.mk) writes the case under build/tb/tall, builds the bench, runs
+it on the RTL (``tall_run``) and then on a copy with
+tests/faults/raster_row_bit9.patch (``tall_fault``), which must fail after
+the tall picture has been checked in full. The patch plants mutant 24 in
+slice 1 only::
+
+   tall: lanes: picture 1 (tall/0) complete, 984960 entries
+   tall: lanes: picture 2 (tall/1) complete, 1920 entries
+   tall: ring: PICTURES reads 2
+   tall: passed in 71.822 s
+   tall_fault: running the tall run on a copy with tests/faults/raster_row_bit9.patch
+   tall: lanes: picture 1 (tall/0) complete, 984960 entries
+   ERROR at 1820001.000 ns: watchdog: no link, lane or ring activity for 20000 ns (984960 lane entries, 246737 link words)
+   tall_fault: the tall run fails with tests/faults/raster_row_bit9.patch, as it must
+
+With the fault every pixel of the tall picture is still right. Slice 1's
+raster reader then waits for a row 513 that is never written, its line
+buffer stays busy, the picture is not counted and the next one never
+starts. The sign-off's own mutant was run as well. Its mutant netlist for the
+default draw (mutated.v, the same file in r13's run and in the one below) was
+built with the new bench and the tall slots:
+
+====================== ======= ======================================= =========
+Build                  Mutant  Result                                  CPU time
+====================== ======= ======================================= =========
+plain bench            none    BENCH PASS at 1,800,577 ns              71.8 s
+sign-off mutant build  24      BENCH FAIL, the same watchdog error     121.7 s
+sign-off mutant build  none    BENCH PASS at 1,800,577 ns              95.7 s
+====================== ======= ======================================= =========
+
+The run takes 1.80 ms of simulated time and more than 70 s, against the aim
+of about 10 s for a run in design.json, which every mutant of the sign-off
+draw repeats. It stays out of design.json and runs only as ``make tall``, so
+the sign-off command still counts mutant 24 as a survivor.
+
+**Mutant 0 of ``--seed 1``.** With bit 7 of raster_column at 0, slice 0
+withholds a block's grant while its raster reader is on the second line of
+the row above at a column c of 128 or more and the block's column lies
+between c - 128 and c. No pixel changes, but the decoder loses about 67
+block intervals in each row and the lanes idle. In the workload run the
+link (2.40 Gpixel/s at 8 bits a pixel) and the decoders (2.27) are faster
+than the lanes (2.20), and the RTL keeps tx_valid high in every clk_px cycle
+of block rows 1 and 2. The workload run now fails when that window takes
+more than 3,840.5 clk_px periods. This rests on the specification's
+statement that the lanes are the narrowest point (section *Block interval
+and throughput*), since the mutant still passes its 2.09 Gpixel/s.
+
+=========================================== ============ ============== ==========================
+Build and run                               Window       gpixels_per_s  Verdict
+=========================================== ============ ============== ==========================
+sign-off mutant build, seed 1, mutant 0     7,095.7 ns   2.1647         BENCH FAIL, lanes idled
+sign-off mutant build, seed 1, no mutant    6,981.1 ns   2.2002         BENCH PASS
+plain bench                                 6,981.1 ns   2.2002         BENCH PASS
+synchronizer model, seeds 1 to 12           6,981.1 ns   2.2002         BENCH PASS, 9,241 to 9,495 late captures
+RECON_WIDTH 4                               6,981.1 ns   2.2002         BENCH PASS
+=========================================== ============ ============== ==========================
+
+The last gatesim logs, from before this change, print 2.2002 for the
+workload run on both netlists from all four starts, which is the same
+3,840-cycle window. Gatesim was not rerun.
+
+**Mutant 27 of ``--seed 1`` is equivalent.** The mutant lets the header
+queue of rate control (register_fifo, DEPTH 4) take an entry while it holds
+four. That changes the design only in a cycle with count 4 and header_valid
+set, because accept is header_valid && entry_ready, and the header decoder
+reads header_ready only through (!header_valid || header_ready) and in the
+clear of header_valid. Such a cycle never occurs. Count from the last
+picture start or reset, which clears every queue below: H header entries
+parsed, A accepted into the queue (and into each mode queue), R popped by
+qp_pop, G\ :sub:`c` groups parsed by component c and T\ :sub:`c` of them
+taken by the reconstruction, P\ :sub:`c` blocks whose last group c has
+parsed (G\ :sub:`c` / 4, rounded down), and C blocks completed by the
+demultiplexer. The reconstruction's header registers are empty at a picture
+start, since busy falls only after the last block.
+
+1. A = H - 1 while header_valid is set, else A = H. The header decoder
+   parses no entry while one waits.
+2. H <= C + 3. A header bit count waits in the decoder's bits_valid register
+   and then in the demultiplexer's queue of two until complete.
+3. C <= P\ :sub:`c`. complete needs every component's count, and a
+   component parses the last group of its next block only after its count
+   is taken.
+4. G\ :sub:`c` <= T\ :sub:`c` + 8 (the group FIFO). The reconstruction takes
+   groups only for the block in its first header register, or for the
+   second in a transfer cycle, so T\ :sub:`c` <= 4(R - 1) while
+   header_full[1] is set and T\ :sub:`c` <= 4R otherwise.
+5. qp_count >= C - R. qp_count is 2 plus the fullness_new pulses less R,
+   each pulse follows a take_block by one cycle, and the demultiplexer holds
+   at most one completed block that rate control has not taken.
+
+With header_full[1] set, 4 gives P\ :sub:`c` <= R + 1, so C <= R + 1 and H
+<= R + 4, and with header_valid set the queue holds at most three. With
+qp_count at 0, 5 gives C <= R, and the queue holds at most two. The count
+therefore reaches 4 only from 3, by an accept without a pop while
+header_full[1] is set, and then H = R + 4, C >= R + 1 and qp_count >= 1. A
+new entry can wait only once H = R + 5, which needs C >= R + 2 and so
+T\ :sub:`c` >= 4R. That is impossible while header_full[1] is set, and in
+the cycle after a transfer, when at most one group of the second block has
+been taken. But in that cycle header_full[1] is 0, so qp_pop pops and the
+count falls to 3 first. Both designs therefore step alike, and the
+mutant's queue never takes a fifth entry.
+
+A probe in a scratch copy of the RTL counted the queue in every design.json
+run and the tall run. The queue reaches four entries (slice 1: 508 cycles in
+the workload run, 576 in lane_full, 396,630 in the tall run), but never with
+an entry offered, and the largest count with an entry offered is 3 in every
+run. The statement above that no run fills that queue is therefore wrong.
+The queue fills, and what never comes is a fifth entry.
+
+**Sign-off runs.** Both used ``-j 2`` with their own ``--out`` folder beside
+the flow's routing jobs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 55 15
+
+   * - Command
+     - Result
+     - Time
+   * - ``--only bench,mutants``, default draw
+     - bench: 10 of 10 runs pass, 2.2002 Gpixel/s. Mutants: 27 of 30 and
+       20 of 20 caught, survivors 6, 18 and 24 as before
+     - 116 s and 544 s
+   * - ``--only mutants --seed 1``
+     - 27 of 30 and 19 of 20 caught, up from 26 of 30. Mutant 0 is caught
+       by the workload run. Survivors 8, 27, 28 and 102
+     - 576 s
+
+Still open:
+
+- Mutant 24 is caught only by ``make tall``, which CI does not run, and the
+  default draw keeps it as a survivor. The tall run was not run with the
+  synchronizer model or on a netlist.
+- The lane rate check is stricter than the specification's 2.09 Gpixel/s.
+  A change that keeps 2.09 but lets the lanes idle in the workload window
+  fails the workload run.
+- The argument for mutant 27 was checked by hand against the RTL and by the
+  probe, not by a proof tool. Mutants 8, 28 and 102 of ``--seed 1`` keep the
+  arguments given above and are not proved.

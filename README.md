@@ -112,6 +112,7 @@ The project needs these installed tools, and uses each where it lies:
 | `make xcheck` | four-state reset simulation in Icarus |
 | `make scan_shift` | shift simulation through all eight scan chains of the final database (`SCAN_SHIFT_ODB` names another) |
 | `make scan_shift_fault` | the same on a netlist with chain 3 cut, which must fail on chain 3 alone |
+| `make tall` | a 513-block-row picture through the bench (over 70 s), on the RTL and on a copy with raster_row bit 9 stuck at 0, where it must fail |
 | `make bench_width4` | the bench at RECON_WIDTH 4 |
 | `make cases` | writes the test cases from the reference model |
 
