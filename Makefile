@@ -96,11 +96,14 @@ include flow/views.mk
 SIGNOFF_CHECKS ?= checks check-floorplan scan_shift xcheck
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
+# Only the verdict SIGNOFF PASS passes the target: SIGNOFF OPEN ends with status 0 too.
 signoff: $(SIGNOFF_INPUTS)
 	@status=0; \
-	timeout 28800 signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
+	{ timeout 28800 signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || echo "signoff: the command ended with status $$?"; } \
+	  2>&1 | tee $(BUILD_DIR)/signoff_run.log; \
+	grep -q '^SIGNOFF PASS' $(BUILD_DIR)/signoff_run.log || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
-	if [ $$status = 0 ]; then echo "signoff: the command and the project's checks passed"; \
+	if [ $$status = 0 ]; then echo "signoff: SIGNOFF PASS, and the project's checks passed"; \
 	else echo "signoff: FAILED, see above"; fi; exit $$status
 
 # Continuous integration

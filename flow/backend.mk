@@ -42,8 +42,8 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 route: $(BUILD_DIR)/5_route.odb
 
 # Final database, netlist, parasitics, timing, GDS and picture
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(SDC_FILE) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(SDC_FILE) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)

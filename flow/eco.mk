@@ -3,6 +3,8 @@
 export ECO_HOLD_MARGIN_PS ?= 4
 export ECO_SETUP_MARGIN_PS ?= 5
 export ECO_SLEW_MARGIN_PERCENT ?= 10
+# Clock pins' slew target at TT, a tenth under the specification's 60 ps
+export ECO_CLOCK_SLEW_PS ?= 54
 
 .PHONY: eco
 
@@ -20,13 +22,15 @@ endef
 # Detailed routing runs in a session of its own. When it stops with DRT-1231 (exit status 3 of
 # eco_route.tcl), a second session routes every net again from its guide.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_eco_before.spef,flow/extract.tcl,$(BUILD_DIR)/eco_extract_before.log,1800)
 	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco_before.spef TIMING_SDC=$(BUILD_DIR)/5_route.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_eco_before_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/eco_timing_before_SS.log,1800)
 	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco_before.spef TIMING_SDC=$(BUILD_DIR)/5_route.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_eco_before_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/eco_timing_before_FF.log,1800)
-	@rm -f $(addprefix $(BUILD_DIR)/5_2_eco_,placed.odb failed.odb changes.txt cells.txt routing.txt)
+	@rm -f $(addprefix $(BUILD_DIR)/5_2_eco_,placed.odb failed.odb changes.txt cells.txt routing.txt clock_cells.txt)
+	$(call eco_session,TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco_before.spef TIMING_SDC=$(BUILD_DIR)/5_route.sdc,flow/eco_clock_slew.tcl,$(BUILD_DIR)/eco_clock_slew.log,1800)
+	@grep -E '^Clock pins over' $(BUILD_DIR)/eco_clock_slew.log
 	$(call eco_session,,flow/eco.tcl,$(BUILD_DIR)/eco.log,3600)
 	@if [ -f $(BUILD_DIR)/5_2_eco_placed.odb ]; then \
 	  for attempt in 1 2; do \
@@ -46,6 +50,8 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	@{ echo "ECO of $(BUILD_DIR)/5_route.odb (flow/eco.tcl, log in eco.log)"; echo; \
 	  echo "Slack before the ECO (5_route.odb extracted, 5_route.sdc, one corner a session)"; \
 	  cat $(BUILD_DIR)/5_2_eco_before_SS.txt $(BUILD_DIR)/5_2_eco_before_FF.txt; echo; \
+	  echo "Clock slew at TT (5_route.odb extracted, eco_clock_slew.tcl, drivers sized in this session only)"; \
+	  grep -E '^Clock pins over' $(BUILD_DIR)/eco_clock_slew.log | sed 's/^/  /'; echo; \
 	  cat $(BUILD_DIR)/5_2_eco_changes.txt; echo; \
 	  cat $(BUILD_DIR)/5_2_eco_routing.txt; echo; \
 	  echo "Slack after the ECO (5_2_eco.odb extracted, 5_2_eco.sdc, one corner a session)"; \

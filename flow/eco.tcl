@@ -5,7 +5,7 @@ set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # Check the inputs
-foreach file [list $build/5_route.odb $build/5_route.sdc $build/5_2_eco_before.spef] {
+foreach file [list $build/5_route.odb $build/5_route.sdc $build/5_2_eco_before.spef $build/5_2_eco_clock_cells.txt] {
   if {![file exists $file]} {
     puts "Error: $file is missing"
     exit 1
@@ -82,12 +82,52 @@ proc report_step {step} {
 puts "\nWorst slack and failing endpoints or pins"
 set misses [report_step "routed layout"]
 
+# Find the clock drivers to size up
+# The clock slew limit holds at TT, which this session does not read, so
+# eco_clock_slew.tcl chose the sizes in a session of its own.
+set db [ord::get_db]
+set file [open $build/5_2_eco_clock_cells.txt]
+set clock_lines [split [string trim [read $file]] "\n"]
+close $file
+set clock_sizes {}
+foreach line $clock_lines {
+  lassign [split $line " "] name before after
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] getName] ne $before} {
+    puts "Error: clock driver $name is not a $before in 5_route.odb"
+    exit 1
+  }
+  if {$after ne $before} {
+    lappend clock_sizes $inst [$db findMaster $after]
+  }
+}
+
+# Find the output ports driven by logic rather than a buffer
+# The scan chains are stitched again after the tree, and a chain's last flop
+# then drives its scan_out port on the net that also feeds its logic.
+set open_ports {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend open_ports $bterm
+    }
+  }
+}
+puts "Clock drivers to size up for slew at TT: [expr {[llength $clock_sizes] / 2}]"
+puts "Output ports without a buffer: [lmap bterm $open_ports {$bterm getName}]"
+incr misses [expr {[llength $clock_sizes] / 2 + [llength $open_ports]}]
+
 # Write the layout unchanged when nothing misses
 set changes [open $build/5_2_eco_changes.txt w]
 puts $changes "Changes"
 if {$misses == 0} {
   puts "Nothing to repair"
-  puts $changes "  No setup, hold, slew or capacitance miss at SS or FF, outside the lane ports. 5_2_eco.odb"
+  puts $changes "  No setup, hold, slew or capacitance miss at SS or FF outside the lane ports, no clock slew"
+  puts $changes "  over the target at TT and no output port without a buffer. 5_2_eco.odb"
   puts $changes "  is 5_route.odb unchanged, and nothing was placed or routed."
   close $changes
   set cells [open $build/5_2_eco_cells.txt w]
@@ -119,10 +159,37 @@ global_route -start_incremental
 # It is placed again after legalization, so that new cells find room.
 remove_fillers
 
-# Record the cells before repair
+# Record the cells before any change
 set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+# Size up the clock drivers
+foreach {inst master} $clock_sizes {
+  $inst swapMaster $master
+}
+
+# Buffer the open output ports beside their pins
+set port_buffer [$db findMaster BUFx2_ASAP7_75t_L]
+set core [$block getCoreArea]
+foreach bterm $open_ports {
+  set net [$bterm getNet]
+  set index [regsub -all {[^0-9A-Za-z]+} [$bterm getName] _]
+  set buffer [odb::dbInst_create $block $port_buffer output_buffer_$index]
+  set port_net [odb::dbNet_create $block output_net_$index]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+if {[llength $clock_sizes] + [llength $open_ports] > 0} {
+  report_step "clock and port changes"
 }
 
 # Repair slew and capacitance, setup at SS, then hold

@@ -189,3 +189,12 @@ Table
      - 0
      - not run
      - 68,770 cells after the tree; 3,507 hold buffers
+   * - r18
+     - 2763cc0
+     - routed, sign-off OPEN (slack, clocks, electrical)
+     - +119.0
+     - 0.0
+     - -9.1
+     - 0
+     - 0 router violations; deck passes
+     - 66,801 placed cells (sign-off); 1,758 hold buffers

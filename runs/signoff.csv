@@ -1,15 +1,15 @@
 name,figure,value
 vdcm_decoder,bench_gpixels_per_s,2.2002
-vdcm_decoder,cell_area_um2,13566
+vdcm_decoder,cell_area_um2,11656.3
 vdcm_decoder,core_area_um2,44043.7
 vdcm_decoder,die_area_um2,45927.7
-vdcm_decoder,excepted_endpoints,3172
+vdcm_decoder,excepted_endpoints,3188
 vdcm_decoder,exceptions,32
-vdcm_decoder,hold_slack_ns,-0.019899
+vdcm_decoder,hold_slack_ns,-0.009126
 vdcm_decoder,max_delays_ns,1.176
 vdcm_decoder,period_ns,1.176
-vdcm_decoder,power_mw,92.2156
-vdcm_decoder,setup_slack_ns,-0.097191
+vdcm_decoder,power_mw,92.5424
+vdcm_decoder,setup_slack_ns,0.118964
 vdcm_decoder,synth_cells,63885
-vdcm_decoder,timed_endpoints,75638
-vdcm_decoder,wire_length_um,1.20187e+06
+vdcm_decoder,timed_endpoints,77533
+vdcm_decoder,wire_length_um,530990

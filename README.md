@@ -96,7 +96,8 @@ The project needs these installed tools, and uses each where it lies:
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement (8 threads), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes; its report is `build/vdcm_decoder/eco_report.txt` |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
