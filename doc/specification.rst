@@ -762,6 +762,12 @@ default rule. The tree's own targets before
 routing are 300 ps of insertion delay and 65 ps of skew, which leave margin
 under the limits.
 
+Clock pins must see at most 60 ps of slew at the typical corner. The tree's
+balancing sizes the cluster drivers for delay at the slow corner, where
+only the Liberty limit applies, so the ECO on the routed layout times the
+typical corner alone and sizes up each cluster driver whose pins exceed
+54 ps, a tenth under the limit, within its own cell family.
+
 Sizes and margins
 =================
 
