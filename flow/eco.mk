@@ -1,6 +1,11 @@
 # Timing ECO on the routed layout
 
-export ECO_HOLD_MARGIN_PS ?= 4
+# Hold margin at FF
+# Repair times the changed nets on placement estimates, and after DRT-1231
+# the ECO route lays every net again, so the routed hold differs from what
+# repair saw. With 4 ps, run r19 came out of routing at -3.1 ps on two
+# endpoints that repair had left at +4.1 ps or more.
+export ECO_HOLD_MARGIN_PS ?= 12
 export ECO_SETUP_MARGIN_PS ?= 5
 export ECO_SLEW_MARGIN_PERCENT ?= 10
 # Clock pins' slew target at TT, a tenth under the specification's 60 ps
