@@ -13,21 +13,21 @@ What the ports do is specified in the *vdcm_decoder interface*, and the
 floorplan, clocking and margins are derived in the *vdcm_decoder
 specification*.
 
-The figures in these notes come from run r08, the first routed layout, unless
-a table names another source. The block is not signed off, and signoff/pending
-lists what is open. The clock tree of r08 has been replaced since (runs r09 to
-r11), so the clock latencies and lane margins below will change. Tables titled
-*to be updated from the closing run* hold the r08 figures, with the run named
-in each row, until the run that closes the block replaces them. The outline,
-pins, supply pins and M7 reservation follow from the floorplan and power grid
-scripts and the area of the frozen RTL, and change only if those do.
+The figures in these notes come from the routed layout of run r18, the flow
+of commit 2763cc0, and each table names its run. The timing ECO on that
+layout (run r19) had not been judged when these notes were written, so no
+figure here is r19's. The sign-off of r18 gave **SIGNOFF OPEN**, with slack,
+clocks and electrical open, so the block is not signed off. signoff/pending
+lists what is open, and `Sign-off status`_ gives the figures. The outline,
+pins, supply pins and M7 reservation follow from the floorplan and power
+grid scripts and the area of the frozen RTL, and change only if those do.
 
 
 Outline and pins
 ================
 
 The block is a rectangle with its origin at the lower left corner. The
-figures below were read from the final database of r08.
+figures below are from the sign-off of r18 and its floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +41,9 @@ figures below were read from the final database of r08.
      - x 2.160 to 268.704 um, y 2.160 to 167.400 um (266.544 x 165.240 um,
        612 rows)
    * - Utilization
-     - 52.99% at the floorplan, 59% after routing
+     - 52.99% at the floorplan, 54.80% after routing (r18)
+   * - Cells
+     - 66,801 placed standard cells, without the physical-only cells (r18)
    * - Macros
      - four fakeram7_256x256 in a row along the north edge of the core, four
        fakeregfile_128x64 along its south edge
@@ -53,8 +55,8 @@ of 0.240 x 0.024 um, and on the north and south edges M5 rectangles of 0.024 x
 0.240 um, each touching the die edge, on a pitch of 0.288 um. The table lists
 each edge in order, from south to north on the west and east edges and from
 west to east on the north and south edges, with the centre of the first and
-last pin of each group. The pin order table among the hand-off views gives
-every pin.
+last pin of each group, as the pin order view of r18 gives them. That view
+gives every pin.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +138,8 @@ every pin.
 
 Each lane's tx_clk stands in the middle of its own group of 32 pins, at y
 70.668, 80.460, 90.540 and 100.332 um for lanes 0 to 3, so that data and
-forwarded clock leave the block side by side.
+forwarded clock leave the block side by side. The four groups are adjacent,
+centred 0.58 um from the middle of the east edge.
 
 
 Supplies
@@ -163,7 +166,8 @@ stand in pairs, VSS to the west of VDD, on a pitch of 24.576 um.
      - 8.560 to 10.160
      - 254.320 to 255.920
 
-Below the pins the block has its own grid:
+Below the pins the block has its own grid, as the final database of r18
+holds it:
 
 .. list-table::
    :header-rows: 1
@@ -181,7 +185,8 @@ Below the pins the block has its own grid:
      - horizontal
      - 1.600
      - 13 pairs on a pitch of 12.960 um, the first VSS at y 3.360 to 4.960
-       and VDD at y 6.560 to 8.160, from x 2.304 to 261.856
+       and VDD at y 6.560 to 8.160, VSS from x 3.264 to 261.856 and VDD
+       from x 2.304 to 260.896
    * - M7
      - vertical
      - 0.544
@@ -201,20 +206,24 @@ Below the pins the block has its own grid:
      - 0.018
      - rails along the cell rows
 
-The block uses M8 across its core, so your own M8 must stop at the outline.
-Run your M9 straps across the block on the block's pins, at the same x and
-width and on the same net, and join them to your M8 outside the outline. The
-pins end 2.15 um inside the north and south die edges, so a strap that
-crosses either edge overlaps them. The block has no other M9 metal, and none
-of its signals is routed above M7.
+The abstract gives the M8 straps as pin shapes of VDD and VSS too, beside
+the M9 straps, and has no other obstruction on M8 or M9. The block uses M8
+across its core, so your own M8 must stop at the outline. Run your M9 straps
+across the block on the block's M9 pins, at the same x and width and on the
+same net, and join them to your M8 outside the outline. The pins end 2.15 um
+inside the north and south die edges, so a strap that crosses either edge
+overlaps them. The block has no other M9 metal, and none of its signals is
+routed above M7.
 
-The sign-off measured the static drop with all 22 pins held at the supply, at
-TT on the workload, which drew 92.2 mW (run r08). The drop was 1.42% on VDD
-and 1.35% on VSS, both at a balance FIFO macro of slice 0, against the
-specification's 2.5% per rail. The drop of your grid at the pins adds to these
-figures. If the chip holds its cells to the same 2.5%, your grid may lose at
-most 1.08% on VDD and 1.15% on VSS at the block's pins. If you feed fewer
-pins, the block's own drop rises, and that case has not been measured.
+The sign-off measured the static drop with the 11 M9 pins of each net held
+at the supply, at TT on the workload, which drew 92.54 mW (run r18). The
+drop was 1.43% (9.99 mV) on VDD, at a clk_core tree buffer near the north
+edge, and 1.35% (9.47 mV) on VSS, at a balance FIFO macro of slice 0,
+against the specification's 2.5% per rail. The drop of your grid at the pins
+adds to these figures. If the chip holds its cells to the same 2.5%, your
+grid may lose at most 1.07% on VDD and 1.15% on VSS at the block's pins. If
+you feed fewer pins, the block's own drop rises, and that case has not been
+measured.
 
 
 Reserved M7 tracks
@@ -239,8 +248,11 @@ buses, as M7 routing obstructions over the full height of the die.
      - x 1.024 + 3.072n to 2.016 + 3.072n um, y 0 to 169.560 um
    * - First and last stripe
      - x 1.024 to 2.016 um and x 268.288 to 269.280 um
+   * - Opening in the abstract's M7 obstruction
+     - x 0.992 + 3.072n to 2.048 + 3.072n um, the stripe and 0.032 um of
+       spacing on either side
    * - Block wires in the stripes
-     - none (routing layer check, run r08)
+     - none (routing layer check, run r18)
    * - Block supply straps on M7
      - VDD on track 48n + 40 and VSS on track 48n + 55 for every fourth n
        (n = 0, 4, 8 and so on), 0.544 um wide
@@ -303,7 +315,7 @@ at each clock pin.
 
 The figures are in ps, from the routed layout with extracted parasitics.
 
-.. list-table:: Clock latency, to be updated from the closing run
+.. list-table:: Clock latency in ps
    :header-rows: 1
    :widths: 12 9 17 9 11 11 11 10
 
@@ -317,47 +329,48 @@ The figures are in ps, from the routed layout with extracted parasitics.
      - Run
    * - clk_core
      - 16,710
-     - 429.5 to 608.5
-     - 179.0
-     - 462.0
-     - 356.2
-     - 296.8
-     - r08
+     - 275.2 to 341.7
+     - 66.5
+     - 280.3
+     - 231.0
+     - 206.2
+     - r18
    * - clk_link
      - 1,066
-     - 169.7 to 186.6
-     - 16.9
-     - 166.6
-     - 123.8
-     - 100.2
-     - r08
+     - 102.0 to 134.2
+     - 32.2
+     - 108.2
+     - 82.2
+     - 68.3
+     - r18
    * - clk_px
      - 147
-     - 84.1 to 177.6
-     - 93.5
-     - 145.4
-     - 105.9
-     - 84.1
-     - r08
+     - 132.5 to 169.5
+     - 37.0
+     - 147.9
+     - 120.5
+     - 106.9
+     - r18
    * - clk_ring
      - 96
-     - 129.0 to 136.3
-     - 7.3
-     - 122.7
-     - 91.2
-     - 73.7
-     - r08
-
-The forwarded clocks reach their pins 127.3 to 130.1 ps after the falling
-clk_px edge at the clk_px pin at SS, and 68.4 to 70.8 ps after it at FF (lane
-margin check, run r08).
+     - 76.0 to 84.3
+     - 8.2
+     - 73.9
+     - 56.6
+     - 47.3
+     - r18
 
 The specification's targets at SS are 350 ps of insertion delay on clk_core
-and clk_px and 80 ps of skew in every domain. r08 misses both on clk_core and
-the skew on clk_px. The clock tree that replaced it read clk_core at 249.2 to
-324.9 ps at SS, with 75.6 ps of skew, under placement parasitics right after
-the tree was built (run r10). That tree has not been routed yet, and its
-routed figures are not known.
+and clk_px and 80 ps of skew in every domain, and r18 meets both in every
+domain. No gated branch has more than 10.1 ps of skew. The clock pins must
+also see at most 60 ps of slew at TT. In r18, 263 of the 17,999 flop clock
+pins exceed it, the worst at 81.2 ps, which keeps the sign-off's clocks
+check open.
+
+The forwarded clocks reach their pins 295.8 to 303.0 ps after the falling
+clk_px edge at the clk_px pin at SS, and 194.1 to 200.6 ps after it at FF
+(lane margin check, run r18). These figures include the matched delay that
+each tx_clk passes after its inverter, which centres the lane window.
 
 
 Port budgets
@@ -450,9 +463,14 @@ the old value until the edge.
      - at most 1,176 ps to the reset logic of every flop, no hold check
      -
 
-The scan budgets are 40% of the period of the chain's clock. In r08, 11
-input ports (link_valid, ring_in and ring_in_valid) reach logic without a
-buffer, which the sign-off lists as an open electrical item.
+The scan budgets are 40% of the period of the chain's clock. The clock
+arrival of every port register lies close to the mean. The largest distance
+at any corner, against the sign-off's limit, is 27.4 ps on clk_core (58.8),
+24.6 ps on clk_px (90.9), 14.6 ps on clk_link (166.7) and 3.8 ps on
+clk_ring (500) in r18. In r18, five output ports (scan_out[0] to
+scan_out[3] and scan_out[6]) are driven by a flop whose output also feeds
+logic, without a buffer between, which the sign-off lists as an open
+electrical item.
 
 
 Lane window
@@ -488,7 +506,7 @@ inverter, and the worst pins. The check fails when a margin is below 0 ps,
 when the tx_clk pins are more than 100 ps apart, or when their leaves are
 more than 50 ps apart.
 
-.. list-table:: Lane margins in ps, to be updated from the closing run
+.. list-table:: Lane margins in ps
    :header-rows: 1
    :widths: 10 15 15 15 15 15 15
 
@@ -500,35 +518,35 @@ more than 50 ps apart.
      - Result
      - Run
    * - 0
-     - 22.3
-     - 255.1
-     - 81.2
-     - 228.3
+     - 164.8
+     - 127.8
+     - 168.5
+     - 158.3
      - pass
-     - r08
+     - r18
    * - 1
-     - 17.4
-     - 264.2
-     - 79.2
-     - 233.1
+     - 181.5
+     - 128.4
+     - 173.2
+     - 156.7
      - pass
-     - r08
+     - r18
    * - 2
-     - 18.3
-     - 255.3
-     - 80.0
-     - 228.7
+     - 177.6
+     - 126.7
+     - 171.6
+     - 155.0
      - pass
-     - r08
+     - r18
    * - 3
-     - -17.5
-     - 253.5
-     - 55.6
-     - 227.6
-     - fails setup at SS
-     - r08
+     - 180.0
+     - 126.6
+     - 172.5
+     - 154.2
+     - pass
+     - r18
 
-.. list-table:: Forwarded clock spread in ps, to be updated from the closing run
+.. list-table:: Forwarded clock spread in ps
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -538,18 +556,18 @@ more than 50 ps apart.
      - Limit
      - Run
    * - at the pins
-     - 2.8
-     - 2.4
+     - 7.2
+     - 6.6
      - 100
-     - r08
+     - r18
    * - at the leaves
-     - 1.6
-     - 1.7
+     - 6.2
+     - 5.7
      - 50
-     - r08
+     - r18
 
-The worst setup pin of lane 3 in r08 is tx_data[107], and the sign-off reads
-the same -17.5 ps on it.
+The worst setup pin at SS is tx_valid[0], and the sign-off reads the same
+164.8 ps on it as the worst output setup slack of the block at SS.
 
 
 Resets
@@ -612,7 +630,7 @@ their test enable from scan_en, so every gated register shifts. The eight
 asynchronous-reset flops of the reset synchronizers are the only flops
 outside the chains.
 
-.. list-table:: Scan chains, to be updated from the closing run
+.. list-table:: Scan chains
    :header-rows: 1
    :widths: 8 12 14 14 14 22 16
 
@@ -629,77 +647,80 @@ outside the chains.
      - scan_out[0]
      - 3,338
      - no
-     - r08
+     - r18
    * - 1
      - clk_core
      - scan_in[1]
      - scan_out[1]
      - 3,338
      - no
-     - r08
+     - r18
    * - 2
      - clk_core
      - scan_in[2]
      - scan_out[2]
      - 3,338
      - no
-     - r08
+     - r18
    * - 3
      - clk_core
      - scan_in[3]
      - scan_out[3]
      - 3,337
      - yes
-     - r08
+     - r18
    * - 4
      - clk_core
      - scan_in[4]
      - scan_out[4]
      - 3,337
      - yes
-     - r08
+     - r18
    * - 5
      - clk_link
      - scan_in[5]
      - scan_out[5]
      - 1,064
      - no
-     - r08
+     - r18
    * - 6
      - clk_px
      - scan_in[6]
      - scan_out[6]
      - 145
      - yes
-     - r08
+     - r18
    * - 7
      - clk_ring
      - scan_in[7]
      - scan_out[7]
      - 94
      - no
-     - r08
+     - r18
 
-The chains hold 17,991 of the 17,999 flops. The lengths are those that the
-placement of r08 logged when it stitched the chains, and a trace of the final
-database of r08 from each scan_in to its scan_out gives the same. The scan
-flops have an inverting output only, so a bit that enters a chain leaves it
-after as many clock edges as the chain has flops, inverted where the table
-says so. ``make scan_shift`` shifts every chain of the final database in
-simulation, and on r08 it passed with these lengths and inversions.
+The chains hold 17,991 of the 17,999 flops. The lengths and inversions come
+from a trace of the final database of r18 from each scan_in to its
+scan_out, and the floorplan and scan check of r18 reads the same lengths.
+The scan flops have an inverting output only, so a bit that enters a chain
+leaves it after as many clock edges as the chain has flops, inverted where
+the table says so. ``make scan_shift`` shifts every chain of the final
+database in simulation, and on r18 it passed with these lengths and
+inversions.
 
 The flow splits the clk_core flops by location into five chains of nearly
-equal length and stitches each chain by location after placement. The order
-of the flops in a chain can therefore change with every run, and so can the
-inversion, with the buffers and inverters that repair puts on a chain. Take
-both from the netlist of the closing run.
+equal length, stitches each chain by location after placement and again
+along the clock tree once the tree is built. The order of the flops in a
+chain can therefore change with every run, and so can the inversion, with
+the buffers and inverters that repair puts on a chain. The table holds for
+the layout of r18 only.
 
 
 Hand-off views
 ==============
 
 ``make views`` writes the hand-off views of the final database into
-build/vdcm_decoder/views/.
+build/vdcm_decoder/views/, and reads each one back with its own tool. The
+views of these notes were built from the final database of r18.
 
 .. list-table::
    :header-rows: 1
@@ -709,10 +730,11 @@ build/vdcm_decoder/views/.
      - Contents
      - Corners and modes
    * - GDS
-     - the whole layout, with the eight macros as black boxes
+     - the whole layout, with the eight macros as empty cells
      - none
    * - LEF abstract
-     - outline, signal and supply pins, routing obstructions
+     - outline, signal and supply pins, routing obstructions on M1 to M7
+       with the 88 reserved M7 stripes left open
      - none
    * - Liberty
      - timing model of the block in mode ``func``
@@ -722,24 +744,93 @@ build/vdcm_decoder/views/.
        and fillers) and once without them
      - none
    * - SPEF
-     - extracted parasitics
-     - SS, TT (0.70 V, 25 C) and FF
+     - extracted parasitics, one file
+     - SS, TT (0.70 V, 25 C) and FF alike
    * - SDC
-     - standalone constraints of ``func`` and of ``shift``
-     - one file per mode
+     - standalone constraints, with the port references written as numbers
+       for the corner
+     - ``func`` and ``shift``, each at SS, TT and FF
    * - Pin order
      - every pin with its edge, layer and position
      - none
 
 There is no Liberty view of mode ``shift``. Time the shift paths with the
-netlist, the SPEF and the ``shift`` SDC. The constraints under constraints/
-source a script of the sign-off installation to find their port references,
-so outside this project use the standalone SDC files. The kit has one set of
-extraction rules, so the wire parasitics do not change between corners. The
-sign-off of r08 read 238.3 pF of wire capacitance at each of SS, TT and FF.
+netlist, the SPEF and the ``shift`` SDC of the corner. The constraints under
+constraints/ source a script of the sign-off installation to find their port
+references, so outside this project use the standalone SDC files. Each of
+them gave the same port slacks as the routed database, within 0.5 ps, when
+it was read back. The kit has one set of extraction rules, so the wire
+parasitics do not change between corners. The sign-off of r18 read 89.37 pF
+of wire capacitance at each of SS, TT and FF.
 
-No views have been built yet. They are to be built from the closing run, and
-the figures in these notes are to be taken from that run as well.
+
+Sign-off status
+===============
+
+The sign-off judged r18 in both modes at SS, TT and FF and gave **SIGNOFF
+OPEN**: 26 checks passed, and slack, clocks and electrical are open. Only
+SIGNOFF PASS signs the block off.
+
+.. list-table:: Sign-off of r18
+   :header-rows: 1
+   :widths: 34 36 14 16
+
+   * - Item
+     - Figure
+     - Limit
+     - Result
+   * - Setup slack, ``func``
+     - +119.0 ps at SS, +167.8 ps at TT and +168.5 ps at FF, the last two
+       on tx_valid[0]
+     - 0 ps
+     - pass
+   * - Hold slack, ``func`` and ``shift``
+     - +7.1 ps at SS, +7.2 ps at TT, -9.1 ps at FF on 4 line buffer data
+       inputs
+     - 0 ps
+     - open
+   * - Setup slack, ``shift``
+     - +243.9 ps at SS, +462.3 ps at TT, +579.4 ps at FF
+     - 0 ps
+     - pass
+   * - Clock slew at TT
+     - 81.2 ps, 263 of 17,999 pins over
+     - 60 ps
+     - open
+   * - Signal slew
+     - 344 ps at SS on 85 pins over, 307 ps at TT, 313 ps at FF
+     - 320 ps
+     - open at SS
+   * - Output ports without a buffer
+     - 5 (scan_out[0] to scan_out[3], scan_out[6])
+     - 0
+     - open
+   * - Static IR drop at TT
+     - 1.43% on VDD, 1.35% on VSS
+     - 2.5%
+     - pass
+   * - Power on the workload at TT
+     - 92.54 mW, 72.55 mW of it in the macros
+     - none
+     - pass
+   * - Routing
+     - 0 violations, 0 opens, 0 shorts, no signal above M7
+     - 0
+     - pass
+   * - DRC
+     - 0 violations on the 96 of 476 windows that the deck ran on
+     - 0
+     - pass
+   * - LVS
+     - 0 opens and 0 shorts, by tracing the metal to the cell pins, as the
+       kit has no LVS deck
+     - 0
+     - pass
+
+DRC and LVS stop at the macro boundaries (see `Estimates from the SRAM
+models`_). DRC markers in the 17 rules that stock blocks break too are not
+judged. Equivalence, crossings, the testbench on RTL and netlists, coverage
+and mutants pass as well.
 
 
 Estimates from the SRAM models
@@ -754,18 +845,18 @@ estimates:
 - the timing of every path that starts or ends at a macro, at SS and at FF,
   among them the line buffer read (218 ps from the clock at typical, plus the
   derate) and the hold of about 50 ps that the macros ask for on every
-  input,
+  input, where the four hold misses of r18 lie,
 - the clock arrival at the macro clock pins, which is part of the clk_core
   range under `Clocks`_,
 - the power of the macros, which is what their Liberty and the
   specification's allowance of 8 mW per fakeram7_256x256 and 3 mW per
-  fakeregfile_128x64 give (72.6 mW of the 92.2 mW in r08), and with it the
-  static IR drop,
+  fakeregfile_128x64 give (72.55 mW of the 92.54 mW in r18), and with it
+  the static IR drop,
 - the timing inside the block that its Liberty views assume to be met.
 
 No port path starts or ends at a macro. The link, lane and ring ports and the
-scan chains begin and end at flops, as a trace of the final database of r08
+scan chains begin and end at flops, as a trace of the final database of r18
 confirms, so the port budgets, the lane margins and the forwarded clock
 spread do not rest on the macro models. Because the macros have no layout,
-the GDS holds them as black boxes, and DRC and LVS of the block stop at their
-boundaries.
+the GDS holds them as empty cells, and DRC and LVS of the block stop at
+their boundaries.

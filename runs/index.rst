@@ -198,3 +198,12 @@ Table
      - 0
      - 0 router violations; deck passes
      - 66,801 placed cells (sign-off); 1,758 hold buffers
+   * - r19
+     - 47294a5
+     - ECO of r18, routed, sign-off FAIL (stale pending rows for clocks and electrical, which passed) and hold open
+     - +113.7
+     - 0.0
+     - -3.1
+     - 0
+     - 0 router violations; deck passes
+     - 86 clock gates sized up, 56 cells added
