@@ -206,4 +206,4 @@ Table
      - -3.1
      - 0
      - 0 router violations; deck passes
-     - 86 clock gates sized up, 56 cells added
+     - 84 clock gates sized up, 2 inverters resized, 56 cells added
