@@ -13,21 +13,30 @@ What the ports do is specified in the *vdcm_decoder interface*, and the
 floorplan, clocking and margins are derived in the *vdcm_decoder
 specification*.
 
-The figures in these notes come from the routed layout of run r18, the flow
-of commit 2763cc0, and each table names its run. The timing ECO on that
-layout (run r19) had not been judged when these notes were written, so no
-figure here is r19's. The sign-off of r18 gave **SIGNOFF OPEN**, with slack,
-clocks and electrical open, so the block is not signed off. signoff/pending
-lists what is open, and `Sign-off status`_ gives the figures. The outline,
-pins, supply pins and M7 reservation follow from the floorplan and power
-grid scripts and the area of the frozen RTL, and change only if those do.
+The figures in these notes come from two routed layouts, and each figure or
+table names its run. Run r18 is the flow of commit 2763cc0 to a routed
+layout. Run r19 is the timing ECO on r18's routed database. It sized up the
+clock drivers for 54 ps of clock slew at TT, buffered five scan_out ports
+and repaired hold and slew, adding 56 cells and resizing 86. Timing, clock
+latency and skew, lane margins, slew, cell count and power are therefore
+r19's. The outline, pins, supply pins and M7 reservation follow from the
+floorplan and power grid scripts and the area of the frozen RTL, and the ECO
+changed none of them. The hand-off views were built from r18, before the ECO
+(see `Hand-off views`_).
+
+The block is not signed off. The sign-off of r19 gave **SIGNOFF FAIL**, with
+slack open and clocks and electrical failed. The slack miss is hold at FF on
+two flop-to-flop endpoints in slice 0, by at most 3.1 ps. The clocks and
+electrical checks failed because signoff/pending still lists clock and
+electrical misses that r19 no longer has, and the command fails a pending
+row under which nothing fails. `Sign-off status`_ gives the figures.
 
 
 Outline and pins
 ================
 
 The block is a rectangle with its origin at the lower left corner. The
-figures below are from the sign-off of r18 and its floorplan check.
+figures below are from the sign-off of r19 and its floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -41,9 +50,10 @@ figures below are from the sign-off of r18 and its floorplan check.
      - x 2.160 to 268.704 um, y 2.160 to 167.400 um (266.544 x 165.240 um,
        612 rows)
    * - Utilization
-     - 52.99% at the floorplan, 54.80% after routing (r18)
+     - 52.99% at the floorplan, 54.83% after routing and the ECO (r19)
    * - Cells
-     - 66,801 placed standard cells, without the physical-only cells (r18)
+     - 66,857 standard cells without the physical-only cells (r19), 56
+       more than r18
    * - Macros
      - four fakeram7_256x256 in a row along the north edge of the core, four
        fakeregfile_128x64 along its south edge
@@ -56,7 +66,8 @@ of 0.240 x 0.024 um, and on the north and south edges M5 rectangles of 0.024 x
 each edge in order, from south to north on the west and east edges and from
 west to east on the north and south edges, with the centre of the first and
 last pin of each group, as the pin order view of r18 gives them. That view
-gives every pin.
+gives every pin, and the 277 pin shapes of the final database of r19 match
+it.
 
 .. list-table::
    :header-rows: 1
@@ -167,7 +178,7 @@ stand in pairs, VSS to the west of VDD, on a pitch of 24.576 um.
      - 254.320 to 255.920
 
 Below the pins the block has its own grid, as the final database of r18
-holds it:
+holds it. The ECO of r19 did not change it.
 
 .. list-table::
    :header-rows: 1
@@ -216,14 +227,13 @@ overlaps them. The block has no other M9 metal, and none of its signals is
 routed above M7.
 
 The sign-off measured the static drop with the 11 M9 pins of each net held
-at the supply, at TT on the workload, which drew 92.54 mW (run r18). The
-drop was 1.43% (9.99 mV) on VDD, at a clk_core tree buffer near the north
-edge, and 1.35% (9.47 mV) on VSS, at a balance FIFO macro of slice 0,
-against the specification's 2.5% per rail. The drop of your grid at the pins
-adds to these figures. If the chip holds its cells to the same 2.5%, your
-grid may lose at most 1.07% on VDD and 1.15% on VSS at the block's pins. If
-you feed fewer pins, the block's own drop rises, and that case has not been
-measured.
+at the supply, at TT on the workload, which drew 92.51 mW (run r19). The
+drop was 1.42% (9.94 mV) on VDD and 1.35% (9.47 mV) on VSS, both at a
+balance FIFO macro of slice 0, against the specification's 2.5% per rail.
+The drop of your grid at the pins adds to these figures. If the chip holds
+its cells to the same 2.5%, your grid may lose at most 1.08% on VDD and
+1.15% on VSS at the block's pins. If you feed fewer pins, the block's own
+drop rises, and that case has not been measured.
 
 
 Reserved M7 tracks
@@ -252,7 +262,7 @@ buses, as M7 routing obstructions over the full height of the die.
      - x 0.992 + 3.072n to 2.048 + 3.072n um, the stripe and 0.032 um of
        spacing on either side
    * - Block wires in the stripes
-     - none (routing layer check, run r18)
+     - none (routing layer check, runs r18 and r19)
    * - Block supply straps on M7
      - VDD on track 48n + 40 and VSS on track 48n + 55 for every fourth n
        (n = 0, 4, 8 and so on), 0.544 um wide
@@ -329,47 +339,46 @@ The figures are in ps, from the routed layout with extracted parasitics.
      - Run
    * - clk_core
      - 16,710
-     - 275.2 to 341.7
-     - 66.5
+     - 275.9 to 345.5
+     - 69.6
      - 280.3
-     - 231.0
-     - 206.2
-     - r18
+     - 231.2
+     - 206.4
+     - r19
    * - clk_link
      - 1,066
-     - 102.0 to 134.2
-     - 32.2
-     - 108.2
-     - 82.2
+     - 102.1 to 130.2
+     - 28.1
+     - 108.0
+     - 82.1
      - 68.3
-     - r18
+     - r19
    * - clk_px
      - 147
-     - 132.5 to 169.5
-     - 37.0
-     - 147.9
-     - 120.5
-     - 106.9
-     - r18
+     - 131.3 to 167.8
+     - 36.5
+     - 146.6
+     - 119.3
+     - 105.8
+     - r19
    * - clk_ring
      - 96
-     - 76.0 to 84.3
+     - 75.9 to 84.1
      - 8.2
-     - 73.9
+     - 73.8
      - 56.6
-     - 47.3
-     - r18
+     - 47.2
+     - r19
 
 The specification's targets at SS are 350 ps of insertion delay on clk_core
-and clk_px and 80 ps of skew in every domain, and r18 meets both in every
-domain. No gated branch has more than 10.1 ps of skew. The clock pins must
-also see at most 60 ps of slew at TT. In r18, 263 of the 17,999 flop clock
-pins exceed it, the worst at 81.2 ps, which keeps the sign-off's clocks
-check open.
+and clk_px and 80 ps of skew in every domain, and r19 meets both in every
+domain. No gated branch has more than 10.7 ps of skew. The clock pins must
+also see at most 60 ps of slew at TT, and the worst of the 17,999 flop
+clock pins sees 55.8 ps in r19.
 
-The forwarded clocks reach their pins 295.8 to 303.0 ps after the falling
-clk_px edge at the clk_px pin at SS, and 194.1 to 200.6 ps after it at FF
-(lane margin check, run r18). These figures include the matched delay that
+The forwarded clocks reach their pins 293.7 to 301.3 ps after the falling
+clk_px edge at the clk_px pin at SS, and 192.6 to 199.3 ps after it at FF
+(lane margin check, run r19). These figures include the matched delay that
 each tx_clk passes after its inverter, which centres the lane window.
 
 
@@ -465,12 +474,12 @@ the old value until the edge.
 
 The scan budgets are 40% of the period of the chain's clock. The clock
 arrival of every port register lies close to the mean. The largest distance
-at any corner, against the sign-off's limit, is 27.4 ps on clk_core (58.8),
-24.6 ps on clk_px (90.9), 14.6 ps on clk_link (166.7) and 3.8 ps on
-clk_ring (500) in r18. In r18, five output ports (scan_out[0] to
-scan_out[3] and scan_out[6]) are driven by a flop whose output also feeds
-logic, without a buffer between, which the sign-off lists as an open
-electrical item.
+at any corner in ``func``, against the sign-off's limit, is 28.4 ps on
+clk_core (58.8), 24.7 ps on clk_px (90.9), 14.2 ps on clk_link (166.7) and
+3.9 ps on clk_ring (500) in r19. Every port of r19 meets a buffer before
+any logic. In r18, five scan_out ports were driven by a chain's last flop
+whose output also fed logic, and in r19 each of them is driven by a BUFx2
+that the ECO added.
 
 
 Lane window
@@ -518,33 +527,33 @@ more than 50 ps apart.
      - Result
      - Run
    * - 0
-     - 164.8
-     - 127.8
-     - 168.5
-     - 158.3
+     - 164.3
+     - 128.6
+     - 168.2
+     - 158.8
      - pass
-     - r18
+     - r19
    * - 1
-     - 181.5
-     - 128.4
-     - 173.2
-     - 156.7
+     - 181.2
+     - 128.5
+     - 173.0
+     - 156.3
      - pass
-     - r18
+     - r19
    * - 2
-     - 177.6
-     - 126.7
-     - 171.6
-     - 155.0
+     - 175.3
+     - 127.1
+     - 170.5
+     - 155.5
      - pass
-     - r18
+     - r19
    * - 3
-     - 180.0
-     - 126.6
-     - 172.5
-     - 154.2
+     - 179.9
+     - 127.4
+     - 172.3
+     - 154.7
      - pass
-     - r18
+     - r19
 
 .. list-table:: Forwarded clock spread in ps
    :header-rows: 1
@@ -556,18 +565,18 @@ more than 50 ps apart.
      - Limit
      - Run
    * - at the pins
-     - 7.2
-     - 6.6
+     - 7.5
+     - 6.7
      - 100
-     - r18
+     - r19
    * - at the leaves
      - 6.2
-     - 5.7
+     - 5.6
      - 50
-     - r18
+     - r19
 
-The worst setup pin at SS is tx_valid[0], and the sign-off reads the same
-164.8 ps on it as the worst output setup slack of the block at SS.
+The worst setup pin at SS is tx_valid[0], and the sign-off of r19 reads the
+same 164.3 ps on it as the worst output setup slack of the block at SS.
 
 
 Resets
@@ -647,72 +656,73 @@ outside the chains.
      - scan_out[0]
      - 3,338
      - no
-     - r18
+     - r19
    * - 1
      - clk_core
      - scan_in[1]
      - scan_out[1]
      - 3,338
      - no
-     - r18
+     - r19
    * - 2
      - clk_core
      - scan_in[2]
      - scan_out[2]
      - 3,338
      - no
-     - r18
+     - r19
    * - 3
      - clk_core
      - scan_in[3]
      - scan_out[3]
      - 3,337
      - yes
-     - r18
+     - r19
    * - 4
      - clk_core
      - scan_in[4]
      - scan_out[4]
      - 3,337
      - yes
-     - r18
+     - r19
    * - 5
      - clk_link
      - scan_in[5]
      - scan_out[5]
      - 1,064
      - no
-     - r18
+     - r19
    * - 6
      - clk_px
      - scan_in[6]
      - scan_out[6]
      - 145
      - yes
-     - r18
+     - r19
    * - 7
      - clk_ring
      - scan_in[7]
      - scan_out[7]
      - 94
      - no
-     - r18
+     - r19
 
 The chains hold 17,991 of the 17,999 flops. The lengths and inversions come
-from a trace of the final database of r18 from each scan_in to its
-scan_out, and the floorplan and scan check of r18 reads the same lengths.
-The scan flops have an inverting output only, so a bit that enters a chain
-leaves it after as many clock edges as the chain has flops, inverted where
-the table says so. ``make scan_shift`` shifts every chain of the final
-database in simulation, and on r18 it passed with these lengths and
-inversions.
+from a trace of the final database of r19 from each scan_in to its
+scan_out, and the floorplan and scan check reads the same lengths. r18 had
+the same lengths and inversions, since the port buffers that the ECO added
+do not invert. The scan flops have an inverting output only, so a bit that
+enters a chain leaves it after as many clock edges as the chain has flops,
+inverted where the table says so. ``make scan_shift`` shifts every chain of
+the final database in simulation, and on r19 it passed with these lengths
+and inversions.
 
 The flow splits the clk_core flops by location into five chains of nearly
 equal length, stitches each chain by location after placement and again
 along the clock tree once the tree is built. The order of the flops in a
 chain can therefore change with every run, and so can the inversion, with
 the buffers and inverters that repair puts on a chain. The table holds for
-the layout of r18 only.
+the layouts of r18 and r19 only.
 
 
 Hand-off views
@@ -720,7 +730,12 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final database into
 build/vdcm_decoder/views/, and reads each one back with its own tool. The
-views of these notes were built from the final database of r18.
+views that stand there now were built from the final database of r18 and
+each passed its read-back. They do not hold the ECO of r19. Its 56 added
+and 86 resized cells are missing from the netlists, the GDS and the SPEF,
+and the Liberty models and the standalone SDC files carry r18's timing and
+clock arrivals. The pins of r19 are those of the pin order view. Views of
+r19 have not been built.
 
 .. list-table::
    :header-rows: 1
@@ -760,18 +775,22 @@ constraints/ source a script of the sign-off installation to find their port
 references, so outside this project use the standalone SDC files. Each of
 them gave the same port slacks as the routed database, within 0.5 ps, when
 it was read back. The kit has one set of extraction rules, so the wire
-parasitics do not change between corners. The sign-off of r18 read 89.37 pF
-of wire capacitance at each of SS, TT and FF.
+parasitics do not change between corners. The sign-off read 89.37 pF of
+wire capacitance at each of SS, TT and FF on r18, whose SPEF is the view,
+and 89.38 pF on r19.
 
 
 Sign-off status
 ===============
 
-The sign-off judged r18 in both modes at SS, TT and FF and gave **SIGNOFF
-OPEN**: 26 checks passed, and slack, clocks and electrical are open. Only
-SIGNOFF PASS signs the block off.
+The sign-off judged r19 in both modes at SS, TT and FF and gave **SIGNOFF
+FAIL**. 26 checks passed, slack is open, and clocks and electrical failed.
+Only SIGNOFF PASS signs the block off. Each of the clocks and electrical
+checks failed on one item alone, its row in signoff/pending, under which
+nothing fails any more. Every other item of those two checks passed, as the
+table shows.
 
-.. list-table:: Sign-off of r18
+.. list-table:: Sign-off of r19
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -780,37 +799,42 @@ SIGNOFF PASS signs the block off.
      - Limit
      - Result
    * - Setup slack, ``func``
-     - +119.0 ps at SS, +167.8 ps at TT and +168.5 ps at FF, the last two
+     - +113.7 ps at SS, +167.3 ps at TT and +168.2 ps at FF, the last two
        on tx_valid[0]
      - 0 ps
      - pass
    * - Hold slack, ``func`` and ``shift``
-     - +7.1 ps at SS, +7.2 ps at TT, -9.1 ps at FF on 4 line buffer data
-       inputs
+     - +6.8 ps at SS, +8.0 ps at TT, -3.1 ps at FF on 2 of 38,583
+       endpoints, both from the line-above pixels of slice 0 into its
+       window registers
      - 0 ps
      - open
    * - Setup slack, ``shift``
-     - +243.9 ps at SS, +462.3 ps at TT, +579.4 ps at FF
+     - +248.2 ps at SS, +466.0 ps at TT, +582.8 ps at FF
      - 0 ps
      - pass
    * - Clock slew at TT
-     - 81.2 ps, 263 of 17,999 pins over
+     - 55.8 ps, 0 of 17,999 pins over
      - 60 ps
-     - open
+     - pass
    * - Signal slew
-     - 344 ps at SS on 85 pins over, 307 ps at TT, 313 ps at FF
+     - 285 ps at SS, 289 ps at TT, 305 ps at FF, 0 pins over
      - 320 ps
-     - open at SS
+     - pass
    * - Output ports without a buffer
-     - 5 (scan_out[0] to scan_out[3], scan_out[6])
      - 0
-     - open
+     - 0
+     - pass
+   * - Pending rows of clocks and electrical
+     - nothing fails under either row
+     - none
+     - fail
    * - Static IR drop at TT
-     - 1.43% on VDD, 1.35% on VSS
+     - 1.42% on VDD, 1.35% on VSS
      - 2.5%
      - pass
    * - Power on the workload at TT
-     - 92.54 mW, 72.55 mW of it in the macros
+     - 92.51 mW, 72.55 mW of it in the macros
      - none
      - pass
    * - Routing
@@ -845,18 +869,19 @@ estimates:
 - the timing of every path that starts or ends at a macro, at SS and at FF,
   among them the line buffer read (218 ps from the clock at typical, plus the
   derate) and the hold of about 50 ps that the macros ask for on every
-  input, where the four hold misses of r18 lie,
+  input,
 - the clock arrival at the macro clock pins, which is part of the clk_core
   range under `Clocks`_,
 - the power of the macros, which is what their Liberty and the
   specification's allowance of 8 mW per fakeram7_256x256 and 3 mW per
-  fakeregfile_128x64 give (72.55 mW of the 92.54 mW in r18), and with it
+  fakeregfile_128x64 give (72.55 mW of the 92.51 mW in r19), and with it
   the static IR drop,
 - the timing inside the block that its Liberty views assume to be met.
 
 No port path starts or ends at a macro. The link, lane and ring ports and the
-scan chains begin and end at flops, as a trace of the final database of r18
-confirms, so the port budgets, the lane margins and the forwarded clock
-spread do not rest on the macro models. Because the macros have no layout,
+scan chains begin and end at flops, as a trace of the final databases of
+r18 and r19 confirms, so the port budgets, the lane margins and the
+forwarded clock spread do not rest on the macro models. Nor do the two hold
+misses of r19, which lie between flops. Because the macros have no layout,
 the GDS holds them as empty cells, and DRC and LVS of the block stop at
 their boundaries.
