@@ -13,30 +13,31 @@ What the ports do is specified in the *vdcm_decoder interface*, and the
 floorplan, clocking and margins are derived in the *vdcm_decoder
 specification*.
 
-The figures in these notes come from two routed layouts, and each figure or
-table names its run. Run r18 is the flow of commit 2763cc0 to a routed
-layout. Run r19 is the timing ECO on r18's routed database. It sized up the
-clock drivers for 54 ps of clock slew at TT, buffered five scan_out ports
-and repaired hold and slew, adding 56 cells and resizing 86. Timing, clock
-latency and skew, lane margins, slew, cell count and power are therefore
-r19's. The outline, pins, supply pins and M7 reservation follow from the
+The figures in these notes come from the closing layout, run r20, whose
+database is the release, and each figure or table names its run. Run r18 is
+the flow of commit 2763cc0 to a routed layout. Run r20 is the timing ECO of
+commit f5513b0 on r18's routed database. It sized up 84 clock gates for 54 ps
+of clock slew at TT, resized two inverters, buffered five scan_out ports and
+repaired slew and hold to a hold margin of 12 ps, adding 1,050 cells (1,011
+hold buffers, 5 port buffers and 34 slew buffers) and resizing 86. After the
+ECO every net was routed again from its guides, so timing, clock latency and
+skew, lane margins, slew, parasitics, cell count and power are r20's. The
+outline, pins, supply pins, power grid and M7 reservation follow from the
 floorplan and power grid scripts and the area of the frozen RTL, and the ECO
-changed none of them. The hand-off views were built from r18, before the ECO
-(see `Hand-off views`_).
+changed none of them. The hand-off views were built from r20 (see
+`Hand-off views`_).
 
-The block is not signed off. The sign-off of r19 gave **SIGNOFF FAIL**, with
-slack open and clocks and electrical failed. The slack miss is hold at FF on
-two flop-to-flop endpoints in slice 0, by at most 3.1 ps. The clocks and
-electrical checks failed because signoff/pending still lists clock and
-electrical misses that r19 no longer has, and the command fails a pending
-row under which nothing fails. `Sign-off status`_ gives the figures.
+The block is signed off. The sign-off of r20 gave **SIGNOFF PASS** in
+``make signoff``, whose project checks also passed on the same layout, and
+**SIGNOFF PASS** again in the release run. `Sign-off status`_ gives the
+figures.
 
 
 Outline and pins
 ================
 
 The block is a rectangle with its origin at the lower left corner. The
-figures below are from the sign-off of r19 and its floorplan check.
+figures below are from the sign-off of r20 and its floorplan check.
 
 .. list-table::
    :header-rows: 1
@@ -50,9 +51,9 @@ figures below are from the sign-off of r19 and its floorplan check.
      - x 2.160 to 268.704 um, y 2.160 to 167.400 um (266.544 x 165.240 um,
        612 rows)
    * - Utilization
-     - 52.99% at the floorplan, 54.83% after routing and the ECO (r19)
+     - 52.99% at the floorplan, 55.06% after routing and the ECO (r20)
    * - Cells
-     - 66,857 standard cells without the physical-only cells (r19), 56
+     - 67,851 standard cells without the physical-only cells (r20), 1,050
        more than r18
    * - Macros
      - four fakeram7_256x256 in a row along the north edge of the core, four
@@ -65,9 +66,9 @@ of 0.240 x 0.024 um, and on the north and south edges M5 rectangles of 0.024 x
 0.240 um, each touching the die edge, on a pitch of 0.288 um. The table lists
 each edge in order, from south to north on the west and east edges and from
 west to east on the north and south edges, with the centre of the first and
-last pin of each group, as the pin order view of r18 gives them. That view
-gives every pin, and the 277 pin shapes of the final database of r19 match
-it.
+last pin of each group, as the pin order view of r20 gives them. That view
+gives every pin. The 277 pin shapes of the final database of r20, supply pins
+included, are exactly those of r18, because the ECO moved no pin.
 
 .. list-table::
    :header-rows: 1
@@ -177,8 +178,8 @@ stand in pairs, VSS to the west of VDD, on a pitch of 24.576 um.
      - 8.560 to 10.160
      - 254.320 to 255.920
 
-Below the pins the block has its own grid, as the final database of r18
-holds it. The ECO of r19 did not change it.
+Below the pins the block has its own grid, as the final database of r20
+holds it. It is the grid of r18, which the ECO left unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -227,13 +228,13 @@ overlaps them. The block has no other M9 metal, and none of its signals is
 routed above M7.
 
 The sign-off measured the static drop with the 11 M9 pins of each net held
-at the supply, at TT on the workload, which drew 92.51 mW (run r19). The
-drop was 1.42% (9.94 mV) on VDD and 1.35% (9.47 mV) on VSS, both at a
-balance FIFO macro of slice 0, against the specification's 2.5% per rail.
-The drop of your grid at the pins adds to these figures. If the chip holds
-its cells to the same 2.5%, your grid may lose at most 1.08% on VDD and
-1.15% on VSS at the block's pins. If you feed fewer pins, the block's own
-drop rises, and that case has not been measured.
+at the supply, at TT on the workload, which drew 92.55 mW (run r20). The
+drop was 1.43% (10.0 mV) on VDD, at a clk_core buffer by the north edge, and
+1.35% (9.47 mV) on VSS, at a balance FIFO macro of slice 0, against the
+specification's 2.5% per rail. The drop of your grid at the pins adds to
+these figures. If the chip holds its cells to the same 2.5%, your grid may
+lose at most 1.07% on VDD and 1.15% on VSS at the block's pins. If you feed
+fewer pins, the block's own drop rises, and that case has not been measured.
 
 
 Reserved M7 tracks
@@ -262,7 +263,7 @@ buses, as M7 routing obstructions over the full height of the die.
      - x 0.992 + 3.072n to 2.048 + 3.072n um, the stripe and 0.032 um of
        spacing on either side
    * - Block wires in the stripes
-     - none (routing layer check, runs r18 and r19)
+     - none (routing layer check, run r20)
    * - Block supply straps on M7
      - VDD on track 48n + 40 and VSS on track 48n + 55 for every fourth n
        (n = 0, 4, 8 and so on), 0.544 um wide
@@ -339,46 +340,46 @@ The figures are in ps, from the routed layout with extracted parasitics.
      - Run
    * - clk_core
      - 16,710
-     - 275.9 to 345.5
-     - 69.6
-     - 280.3
+     - 276.0 to 345.6
+     - 69.5
+     - 280.4
      - 231.2
      - 206.4
-     - r19
+     - r20
    * - clk_link
      - 1,066
-     - 102.1 to 130.2
-     - 28.1
-     - 108.0
+     - 102.1 to 128.2
+     - 26.1
+     - 108.1
      - 82.1
      - 68.3
-     - r19
+     - r20
    * - clk_px
      - 147
-     - 131.3 to 167.8
-     - 36.5
-     - 146.6
+     - 131.0 to 167.9
+     - 36.9
+     - 146.4
      - 119.3
-     - 105.8
-     - r19
+     - 106.0
+     - r20
    * - clk_ring
      - 96
-     - 75.9 to 84.1
-     - 8.2
-     - 73.8
+     - 75.9 to 84.3
+     - 8.4
+     - 73.9
      - 56.6
      - 47.2
-     - r19
+     - r20
 
 The specification's targets at SS are 350 ps of insertion delay on clk_core
-and clk_px and 80 ps of skew in every domain, and r19 meets both in every
+and clk_px and 80 ps of skew in every domain, and r20 meets both in every
 domain. No gated branch has more than 10.7 ps of skew. The clock pins must
 also see at most 60 ps of slew at TT, and the worst of the 17,999 flop
-clock pins sees 55.8 ps in r19.
+clock pins sees 55.0 ps in r20.
 
-The forwarded clocks reach their pins 293.7 to 301.3 ps after the falling
-clk_px edge at the clk_px pin at SS, and 192.6 to 199.3 ps after it at FF
-(lane margin check, run r19). These figures include the matched delay that
+The forwarded clocks reach their pins 293.8 to 300.8 ps after the falling
+clk_px edge at the clk_px pin at SS, and 192.8 to 199.3 ps after it at FF
+(lane margin check, run r20). These figures include the matched delay that
 each tx_clk passes after its inverter, which centres the lane window.
 
 
@@ -474,12 +475,12 @@ the old value until the edge.
 
 The scan budgets are 40% of the period of the chain's clock. The clock
 arrival of every port register lies close to the mean. The largest distance
-at any corner in ``func``, against the sign-off's limit, is 28.4 ps on
-clk_core (58.8), 24.7 ps on clk_px (90.9), 14.2 ps on clk_link (166.7) and
-3.9 ps on clk_ring (500) in r19. Every port of r19 meets a buffer before
-any logic. In r18, five scan_out ports were driven by a chain's last flop
-whose output also fed logic, and in r19 each of them is driven by a BUFx2
-that the ECO added.
+at any corner in ``func``, against the sign-off's limit, is 28.9 ps on
+clk_core (58.8), 24.8 ps on clk_px (90.9), 14.6 ps on clk_link (166.7) and
+3.9 ps on clk_ring (500) in r20. Every port of r20 meets a buffer before
+any logic. In r18, scan_out[0] to scan_out[3] and scan_out[6] were driven by
+a chain's last flop whose output also fed logic, and in r20 each of them is
+driven by a BUFx2 that the ECO added.
 
 
 Lane window
@@ -527,33 +528,33 @@ more than 50 ps apart.
      - Result
      - Run
    * - 0
-     - 164.3
-     - 128.6
-     - 168.2
-     - 158.8
+     - 164.6
+     - 128.2
+     - 168.3
+     - 158.6
      - pass
-     - r19
+     - r20
    * - 1
-     - 181.2
-     - 128.5
+     - 181.5
+     - 127.9
      - 173.0
-     - 156.3
+     - 154.9
      - pass
-     - r19
+     - r20
    * - 2
-     - 175.3
-     - 127.1
-     - 170.5
-     - 155.5
+     - 179.8
+     - 128.1
+     - 171.6
+     - 154.9
      - pass
-     - r19
+     - r20
    * - 3
-     - 179.9
-     - 127.4
-     - 172.3
-     - 154.7
+     - 180.1
+     - 126.7
+     - 172.4
+     - 154.3
      - pass
-     - r19
+     - r20
 
 .. list-table:: Forwarded clock spread in ps
    :header-rows: 1
@@ -565,18 +566,18 @@ more than 50 ps apart.
      - Limit
      - Run
    * - at the pins
-     - 7.5
-     - 6.7
+     - 6.9
+     - 6.5
      - 100
-     - r19
+     - r20
    * - at the leaves
-     - 6.2
-     - 5.6
+     - 6.3
+     - 5.8
      - 50
-     - r19
+     - r20
 
-The worst setup pin at SS is tx_valid[0], and the sign-off of r19 reads the
-same 164.3 ps on it as the worst output setup slack of the block at SS.
+The worst setup pin at SS is tx_valid[0], and the sign-off of r20 reads the
+same 164.6 ps on it as the worst output setup slack of the block at SS.
 
 
 Resets
@@ -656,86 +657,84 @@ outside the chains.
      - scan_out[0]
      - 3,338
      - no
-     - r19
+     - r20
    * - 1
      - clk_core
      - scan_in[1]
      - scan_out[1]
      - 3,338
      - no
-     - r19
+     - r20
    * - 2
      - clk_core
      - scan_in[2]
      - scan_out[2]
      - 3,338
      - no
-     - r19
+     - r20
    * - 3
      - clk_core
      - scan_in[3]
      - scan_out[3]
      - 3,337
      - yes
-     - r19
+     - r20
    * - 4
      - clk_core
      - scan_in[4]
      - scan_out[4]
      - 3,337
      - yes
-     - r19
+     - r20
    * - 5
      - clk_link
      - scan_in[5]
      - scan_out[5]
      - 1,064
      - no
-     - r19
+     - r20
    * - 6
      - clk_px
      - scan_in[6]
      - scan_out[6]
      - 145
      - yes
-     - r19
+     - r20
    * - 7
      - clk_ring
      - scan_in[7]
      - scan_out[7]
      - 94
      - no
-     - r19
+     - r20
 
 The chains hold 17,991 of the 17,999 flops. The lengths and inversions come
-from a trace of the final database of r19 from each scan_in to its
+from a trace of the final database of r20 from each scan_in to its
 scan_out, and the floorplan and scan check reads the same lengths. r18 had
-the same lengths and inversions, since the port buffers that the ECO added
-do not invert. The scan flops have an inverting output only, so a bit that
-enters a chain leaves it after as many clock edges as the chain has flops,
-inverted where the table says so. ``make scan_shift`` shifts every chain of
-the final database in simulation, and on r19 it passed with these lengths
-and inversions.
+the same lengths and inversions, since the hold and port buffers that the
+ECO added do not invert. The scan flops have an inverting output only, so a
+bit that enters a chain leaves it after as many clock edges as the chain has
+flops, inverted where the table says so. ``make scan_shift`` shifts every
+chain of the final database in simulation, and on r20 it passed with these
+lengths and inversions.
 
 The flow splits the clk_core flops by location into five chains of nearly
 equal length, stitches each chain by location after placement and again
 along the clock tree once the tree is built. The order of the flops in a
 chain can therefore change with every run, and so can the inversion, with
 the buffers and inverters that repair puts on a chain. The table holds for
-the layouts of r18 and r19 only.
+the layouts of r18 and r20 only.
 
 
 Hand-off views
 ==============
 
 ``make views`` writes the hand-off views of the final database into
-build/vdcm_decoder/views/, and reads each one back with its own tool. The
-views that stand there now were built from the final database of r18 and
-each passed its read-back. They do not hold the ECO of r19. Its 56 added
-and 86 resized cells are missing from the netlists, the GDS and the SPEF,
-and the Liberty models and the standalone SDC files carry r18's timing and
-clock arrivals. The pins of r19 are those of the pin order view. Views of
-r19 have not been built.
+build/vdcm_decoder/views/, and reads each one back with its own tool. The 14
+views that stand there now were built from the final database of r20, the
+release layout, and each passed its read-back. They hold the cells that the
+ECO added and resized, and the Liberty models and the standalone SDC files
+carry r20's timing and clock arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -773,24 +772,33 @@ There is no Liberty view of mode ``shift``. Time the shift paths with the
 netlist, the SPEF and the ``shift`` SDC of the corner. The constraints under
 constraints/ source a script of the sign-off installation to find their port
 references, so outside this project use the standalone SDC files. Each of
-them gave the same port slacks as the routed database, within 0.5 ps, when
-it was read back. The kit has one set of extraction rules, so the wire
-parasitics do not change between corners. The sign-off read 89.37 pF of
-wire capacitance at each of SS, TT and FF on r18, whose SPEF is the view,
-and 89.38 pF on r19.
+them gave the same 510 port slacks as the routed database of r20, within
+0.001 ps, when it was read back. The kit has one set of extraction rules,
+so the wire parasitics do not change between corners. The sign-off read
+89.68 pF of wire capacitance at each of SS, TT and FF on r20, whose SPEF is
+the view.
 
 
 Sign-off status
 ===============
 
-The sign-off judged r19 in both modes at SS, TT and FF and gave **SIGNOFF
-FAIL**. 26 checks passed, slack is open, and clocks and electrical failed.
-Only SIGNOFF PASS signs the block off. Each of the clocks and electrical
-checks failed on one item alone, its row in signoff/pending, under which
-nothing fails any more. Every other item of those two checks passed, as the
-table shows.
+The sign-off judged r20 in both modes at SS, TT and FF. ``make signoff``
+ended with these lines::
 
-.. list-table:: Sign-off of r19
+   SIGNOFF PASS vdcm_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+   signoff: SIGNOFF PASS, and the project's checks passed
+
+and the run with ``--release``, in which nothing may be open, with this
+one::
+
+   SIGNOFF PASS vdcm_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+An earlier run on the same layout gave SIGNOFF FAIL on one item alone, a row
+of signoff/pending for a slack miss that r20 no longer has. The row was
+removed before these two runs. The figures below are the same in all three
+runs.
+
+.. list-table:: Sign-off of r20
    :header-rows: 1
    :widths: 34 36 14 16
 
@@ -799,42 +807,38 @@ table shows.
      - Limit
      - Result
    * - Setup slack, ``func``
-     - +113.7 ps at SS, +167.3 ps at TT and +168.2 ps at FF, the last two
+     - +110.2 ps at SS, +167.5 ps at TT and +168.3 ps at FF, the last two
        on tx_valid[0]
      - 0 ps
      - pass
    * - Hold slack, ``func`` and ``shift``
-     - +6.8 ps at SS, +8.0 ps at TT, -3.1 ps at FF on 2 of 38,583
-       endpoints, both from the line-above pixels of slice 0 into its
-       window registers
+     - +15.5 ps at SS and +13.8 ps at TT, from link_data[34] into the link
+       FIFO, and +3.6 ps at FF, from the line-above pixels of slice 0 into
+       its window registers
      - 0 ps
-     - open
+     - pass
    * - Setup slack, ``shift``
-     - +248.2 ps at SS, +466.0 ps at TT, +582.8 ps at FF
+     - +241.3 ps at SS, +459.1 ps at TT, +575.9 ps at FF
      - 0 ps
      - pass
    * - Clock slew at TT
-     - 55.8 ps, 0 of 17,999 pins over
+     - 55.0 ps, 0 of 17,999 pins over
      - 60 ps
      - pass
    * - Signal slew
-     - 285 ps at SS, 289 ps at TT, 305 ps at FF, 0 pins over
+     - 293 ps at SS, 298 ps at TT, 314 ps at FF, 0 pins over
      - 320 ps
      - pass
    * - Output ports without a buffer
      - 0
      - 0
      - pass
-   * - Pending rows of clocks and electrical
-     - nothing fails under either row
-     - none
-     - fail
    * - Static IR drop at TT
-     - 1.42% on VDD, 1.35% on VSS
+     - 1.43% on VDD, 1.35% on VSS
      - 2.5%
      - pass
    * - Power on the workload at TT
-     - 92.51 mW, 72.55 mW of it in the macros
+     - 92.55 mW, 72.55 mW of it in the macros
      - none
      - pass
    * - Routing
@@ -874,14 +878,14 @@ estimates:
   range under `Clocks`_,
 - the power of the macros, which is what their Liberty and the
   specification's allowance of 8 mW per fakeram7_256x256 and 3 mW per
-  fakeregfile_128x64 give (72.55 mW of the 92.51 mW in r19), and with it
+  fakeregfile_128x64 give (72.55 mW of the 92.55 mW in r20), and with it
   the static IR drop,
 - the timing inside the block that its Liberty views assume to be met.
 
 No port path starts or ends at a macro. The link, lane and ring ports and the
-scan chains begin and end at flops, as a trace of the final databases of
-r18 and r19 confirms, so the port budgets, the lane margins and the
-forwarded clock spread do not rest on the macro models. Nor do the two hold
-misses of r19, which lie between flops. Because the macros have no layout,
-the GDS holds them as empty cells, and DRC and LVS of the block stop at
-their boundaries.
+scan chains begin and end at flops, as a trace of the netlist of the final
+database of r20 confirms, so the port budgets, the lane margins and the
+forwarded clock spread do not rest on the macro models. Nor does the worst
+hold slack of r20 (+3.6 ps at FF), whose path lies between flops. Because
+the macros have no layout, the GDS holds them as empty cells, and DRC and LVS
+of the block stop at their boundaries.

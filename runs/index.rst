@@ -207,3 +207,12 @@ Table
      - 0
      - 0 router violations; deck passes
      - 84 clock gates sized up, 2 inverters resized, 56 cells added
+   * - r20
+     - f5513b0
+     - ECO of r18 at a 12 ps hold margin, routed; SIGNOFF PASS after its stale pending row went (release 1.0)
+     - +110.2
+     - 0.0
+     - +3.6
+     - 0
+     - 0 router violations; deck passes
+     - 67,851 placed cells; 2,769 hold buffers; SLVT 8.50%

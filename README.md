@@ -5,75 +5,100 @@ controller. It takes a compressed picture from the link receiver on a 64-bit
 valid/ready port, decodes it as two slices of 1,920 pixels with four substream
 decoders per slice, and sends 30-bit RGB pixels to the TX PHY on four lanes
 with forwarded clocks. It is one flat ASAP7 block with its core at 850 MHz,
-about 65,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
+about 68,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
 to layout by the project's own Yosys and OpenROAD scripts under make. The
 coding follows the structure of VESA VDC-M, but the decoder is not claimed to
 conform to VDC-M: the *vdcm_decoder specification* (doc/specification.rst)
 defines every code and rule that it decodes.
 
-![Routed layout, run r08](runs/r08_route.png)
+![Routed layout, run r20](runs/r20_route.png)
 
-The routed block (run r08, M3 to M7 without the supply mesh): the four
-line-buffer macros along the north edge in two mirrored pairs, the balance
-FIFO macros on the south edge, the link pins west and the lane pins east.
+The released layout (run r20, M3 to M7 without the supply mesh): the four
+line buffer RAMs along the north edge in two mirrored pairs, the balance
+FIFO register files along the south edge, the link pins west, the lane pins
+east, the ring pins north and the scan pins south.
 
 ## Status
 
-The block is **not signed off**. The last layout judged whole by the
-sign-off command is the first routed layout (run r08), in both modes at SS,
-TT and FF: DRC, LVS, routing, antennas, the power grid, IR drop, power,
-crossings, equivalence, gate-level simulation, coverage and mutants pass
-there, and timing, clock slew and signal slew are open. Every open item is
-in signoff/pending with its figure.
+**Release 1.0** is the layout of run r20: the flow of commit f5513b0 to a
+routed and ECO-repaired database, judged by `make signoff` at commit
+5161dc4 and by `signoff run signoff/vdcm_decoder.toml --release`.
+Both gave **SIGNOFF PASS** in `func` and `shift` at SS, TT and FF (29 and
+30 checks passed), and the project's checks passed on the same layout:
+skew and insertion delay per domain and gated branch, lane margins and
+forwarded clock spread at SS and FF, SLVT share, routed layers and the M7
+reservation, floorplan and scan, the scan shift simulation and the
+four-state reset simulation (runs/r20_eco_signed_off.rst). The block is
+signed off. The build folder of these runs was built by make from committed
+files, stage by stage over several runs (its placement is r14's, whose
+inputs have not changed since). A rebuild of the whole flow from a clean
+checkout was not run for this release.
 
-Since r08 the flow has changed at the causes of those misses (runs r09 to
-r17). Every cell with less than 235 ps of setup slack at SS is swapped to
-SLVT after placement, after the tree and at global routing, and the tree
-clones every clock gate into leaf clusters, balances the cluster drivers
-and repairs hold where setup keeps 100 ps. Each forwarded lane clock passes
-a matched delay that centres the lane window at both corners, and the
-inputs are buffered. Run r17 (ffa5c10) met setup and hold after global
-routing: clk_core +108.0 ps at SS and +0.8 ps of hold at FF, no overflow,
-3,507 hold buffers, 7.7% SLVT after the tree, and a clk_core skew of 65.4
-ps after the tree. Its detailed routing, extraction and sign-off are
-recorded in runs/r17 as far as they ran. The scan chains are now stitched
-again along the tree (6945ff4), which took the hold buffers on that tree
-from 3,212 to 1,655; that change is not in r17's layout.
+Closure took three routed layouts (runs/index.rst). r18 routed the
+re-stitched scan chains clean in seven iterations and met setup by 119 ps,
+and its sign-off left four hold endpoints, clock slew at TT on 263 pins, 85
+slew pins and five unbuffered scan_out ports. The ECO stage now sizes up
+clock gates for slew at TT, buffers output ports driven by logic and
+repairs slew, setup and hold on the extracted layout; r19 ran it at a 4 ps
+hold margin and came out of its full reroute at -3.1 ps on two endpoints,
+and r20 at 12 ps met everything. The causes and fixes of each class are in
+the run records r09 to r20.
+
+Open: mutant 24 of the default draw (raster_row bit 9) is caught only by
+`make tall`, a run of over 70 s kept out of the bench's run list, so the
+sign-off's mutant draw still lists it as a survivor (signoff/pending).
+clk_core's insertion delay is 4.4 ps under its limit. The SRAM timing
+views are typical only, so paths through the macros are estimates.
 
 The RTL is frozen at ed913ff (runs/index.rst). An RTL change now needs a
 reason from a report, a review or a failing test.
 
 ## Targets and results
 
-r08 figures are from its sign-off run on the routed layout. r17 figures are
-from the flow's own reports after global routing, with both corners loaded,
-or from the project's checks after the tree, as each row says, until its
-routed layout is judged. SS is 0.63 V and 100 C.
+Figures are from the sign-off of run r20 unless the row names the
+project's own check, which ran by `make signoff` on the same layout. r08,
+the first routed layout, is given for comparison. SS is 0.63 V and 100 C.
 
-| Target | Limit | r08 (routed, sign-off) | r17 |
+| Target | Limit | r08 | r20 (release 1.0) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` | open: slack, clocks, electrical; the rest pass | not run |
-| clk_core setup at SS | 0 ps slack | -97.2 ps (354 endpoints) | +108.0 ps after global routing |
-| Hold at FF | 0 ps slack | -19.9 ps (39 endpoints) | +0.8 ps after global routing |
-| Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | same RTL |
-| Lane window, each lane, SS and FF | +-700 ps at the pins | +22.3, +17.4, +18.3 and -17.5 ps of setup at SS, +55.6 ps or more at FF | 48.0 to 55.1 ps of setup at SS and 44.4 to 49.1 ps of hold at FF after global routing, both corners loaded (which reads the lanes low) |
-| Forwarded clock spread | 100 ps | 2.8 ps at SS, 2.4 ps at FF | 7.3 ps at SS on the r12 tree (placement) |
-| Skew per domain at SS | 80 ps | clk_core 179, clk_px 94, clk_link 17, clk_ring 7 ps (routed) | clk_core 65.4, clk_px 38.5, clk_link 25.7, clk_ring 8.0 ps after the tree |
-| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 609 ps, clk_px 178 ps (routed) | clk_core 331.1 ps, clk_px 161.6 ps after the tree |
-| Hold buffers | about 5,000 | 12,061 | 3,507: 3,212 after the tree and 295 at global routing; 2,813 of the hold cells feed scan inputs |
-| SLVT share | 35% of cells | 1.25% | 7.7% after the tree |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um die, 1.597, 52.99% | same |
-| M7 reservation | a third of the M7 tracks | 1,408 of 4,232 tracks (33.3%), none used | same floorplan |
-| Routing layers | signals M2 to M7, M8 and M9 for power | M2 to M7, 0 router violations | M2 to M7 |
-| DRC and LVS | no error beyond a stock block's | 0 violations on 96 of 476 windows; LVS clean | not run |
-| Static IR drop | 2.5% per rail | 1.42% VDD, 1.35% VSS | not run |
-| Power on the workload at TT | none set | 92.2 mW, 72.6 mW of it in the macros | not run |
-| Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 63,885 synthesized, 63,894 placed, 83,561 routed | 63,969 placed, 68,770 after the tree |
-| Coverage | 90% of lines and branches | 99.50% lines, 98.26% branches | 99.50%, 98.26% (r13) |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% (r13) |
-| CI time | 20 minutes | 15.9 minutes (953 s), CI on commit d3a3483 with its parts side by side (29 minutes, 1,737 s, one after another before) | met |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS, TT and FF | FAIL: slack, clocks, electrical | SIGNOFF PASS (29 checks; 30 with `--release`) |
+| clk_core setup at SS | 0 ps slack | -97.2 ps | +110.2 ps (+241.3 ps in shift) |
+| Hold, worst corner | 0 ps slack | -19.9 ps | +3.6 ps at FF, +15.5 ps at SS |
+| Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
+| Lane window, each lane, SS and FF | +-700 ps at the pins | lane 3 -17.5 ps of setup at SS | setup 164.6 to 181.5 ps and hold 126.7 to 128.2 ps at SS, setup 168.3 to 173.0 ps and hold 154.3 to 158.6 ps at FF (check) |
+| Forwarded clock spread | 100 ps | 2.8 ps at SS, 2.4 ps at FF | 6.9 ps at SS, 6.5 ps at FF (check) |
+| Skew per domain at SS | 80 ps | clk_core 179, clk_px 94 ps | clk_core 69.5, clk_px 36.9, clk_link 26.1, clk_ring 8.4 ps; worst gated branch 10.7 ps (check) |
+| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 609 ps | clk_core 345.6 ps, clk_px 167.9 ps (check) |
+| Clock slew at TT | 60 ps | 153.6 ps | 55.0 ps |
+| Hold buffers | about 5,000 | 12,061 | 2,769: 1,655 after the tree, 103 at global routing, 1,011 in the ECO |
+| SLVT share | 35% of cells | 1.25% | 8.50% (check) |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um, 1.597, 52.99% | same; 55.06% after routing |
+| M7 reservation | a third of the M7 tracks | 1,408 of 4,232 tracks, none used | same (check) |
+| Routing layers | signals M2 to M7, M8 and M9 for power | M2 to M7 | M2 to M7, 0 router violations, 532,062 um of wire |
+| DRC and LVS | no error beyond a stock block's | pass | pass (0 violations; the deck ran on 96 of 476 windows) |
+| Static IR drop | 2.5% per rail | 1.42% VDD | 1.43% |
+| Power on the workload at TT | none set | 92.2 mW | 92.55 mW, 72.55 mW of it in the macros |
+| Cells | about 50,000 planned; the limits allow 1.5 x 100,000 | 83,561 placed | 63,885 synthesized, 67,851 placed |
+| Coverage | 90% of lines and branches | 99.50%, 98.26% | 99.50%, 98.26% |
+| Mutants | 85% of 30, 70% of 20 in control | 90%, 100% | 90%, 100% |
+| Scan shift and reset simulations | pass | pass | pass on all eight chains; four-state reset pass (check) |
+| CI time | 20 minutes | 29 minutes | 15.9 minutes (953 s), CI on commit d3a3483 |
 
-The hand-off views (`make views`) were built and read back on r08's layout.
+## Hand-off views
+
+`make views` writes them from the final database into
+`build/vdcm_decoder/views/` and reads each back with its own tool. They were
+built and read back on the layout of r20.
+
+| View | File |
+|---|---|
+| GDS, the macros referenced as the kit provides them | vdcm_decoder.gds |
+| LEF abstract, with the reserved M7 tracks open and the M8 and M9 supply pins | vdcm_decoder.lef |
+| Liberty timing model, func mode, at SS and at FF | vdcm_decoder_SS.lib, vdcm_decoder_FF.lib |
+| Verilog netlist, without and with physical-only cells | vdcm_decoder.v, vdcm_decoder_physical.v |
+| SPEF, one extraction for every corner | vdcm_decoder.spef |
+| Standalone SDC for func and shift at SS, TT and FF | vdcm_decoder_MODE_CORNER.sdc |
+| Pin order: side, layer, position and order of every pin | vdcm_decoder_pins.csv |
 
 ## Tools
 
