@@ -85,6 +85,7 @@ include tests/resets.mk
 include tests/xcheck.mk
 include tests/width4.mk
 include tests/scan_shift.mk
+include tests/mutant_proofs/mutant_proofs.mk
 include checks/checks.mk
 include checks/faults.mk
 include flow/views.mk
@@ -108,7 +109,8 @@ signoff: $(SIGNOFF_INPUTS)
 
 # Continuous integration
 # The sign-off checks that need no layout, the flow through placement with its own checks, and the
-# metastability run go side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run.
+# metastability run go side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run,
+# which the mutant proofs follow on one core.
 # Placement at eight threads gave the slack and cell count of four in half the time (runs r08).
 CI_CHECKS ?= lock,design,bench,mutants
 CI_THREADS ?= 8
@@ -126,3 +128,4 @@ ci-flow:
 
 ci-meta:
 	$(MAKE) meta
+	$(MAKE) mutant-proofs

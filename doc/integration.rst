@@ -615,9 +615,10 @@ three and can also be asserted and released in any order with them. A ring
 reset leaves the decoder running with the configuration it holds.
 
 After a data-path reset the core waits for a configuration copy from the
-ring. It arrives within 50 ns of the core's release if the ring is out of
-reset, and otherwise after the ring's release, so no picture starts while
-rst_ring_n is held low after a data-path reset. At power-up you can therefore
+ring. It arrives within 50 ns of the core's release if the ring stays out of
+reset for those 50 ns, and otherwise after the ring's release. A ring reset
+asserted while the core waits can release it earlier with the register reset
+values, so configure the ring again after a ring reset. At power-up you can therefore
 hold all four pins low with the clocks running, release them in any order,
 and configure the ring before or after the data path leaves reset. The edges at
 which each domain enters and leaves reset, and what every port shows

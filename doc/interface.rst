@@ -553,8 +553,10 @@ arrives. The ring's registers and its snapshot are kept.
        until a picture completes
 
 After its release the core waits for the forced configuration copy. It
-arrives within 50 ns of the core's release if the ring is out of reset, and
-after the ring's release otherwise. From then on, the first start word at the
+arrives within 50 ns of the core's release if the ring stays out of reset for
+those 50 ns, and after the ring's release otherwise. A ring reset asserted
+while the core waits can also release it earlier, with the register reset
+values (section *Ring reset*). From then on, the first start word at the
 head of the link FIFO starts a picture. That picture uses the last valid
 snapshot that the core has copied, or the register reset values (1,080 rows,
 128 bits per block) if there is none.

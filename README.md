@@ -47,6 +47,10 @@ the run records r09 to r20.
 Open: mutant 24 of the default draw (raster_row bit 9) is caught only by
 `make tall`, a run of over 70 s kept out of the bench's run list, so the
 sign-off's mutant draw still lists it as a survivor (signoff/pending).
+The four survivors of the sign-off's `--seed 1` draw are proved equivalent
+by `make mutant-proofs` (runs/r21_mutant_proofs.rst), mutant 8 only while
+the ring and data-path resets are kept 47 ns apart, which the specification
+does not require.
 clk_core's insertion delay is 4.4 ps under its limit. The SRAM timing
 views are typical only, so paths through the macros are estimates.
 
@@ -111,6 +115,7 @@ The project needs these installed tools, and uses each where it lies:
 | OpenROAD | floorplan, power grid, placement, clock trees, routing |
 | Verilator 5 | the top-level testbench and its metastability run |
 | Icarus Verilog 13 | the four-state reset simulation |
+| SymbiYosys (sby) with Yices | the equivalence proofs of the surviving mutants |
 | KLayout | GDS |
 | Python 3.11 (standard library only) | the reference model and test cases |
 | ASAP7 from OpenROAD-flow-scripts (`$FLOW_HOME/platforms/asap7`) | cells, macros, technology |
@@ -120,7 +125,7 @@ The project needs these installed tools, and uses each where it lies:
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement (8 threads), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run |
+| `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement (8 threads), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
 | `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes; its report is `build/vdcm_decoder/eco_report.txt` |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
@@ -140,6 +145,8 @@ The project needs these installed tools, and uses each where it lies:
 | `make scan_shift_fault` | the same on a netlist with chain 3 cut, which must fail on chain 3 alone |
 | `make tall` | a 513-block-row picture through the bench (over 70 s), on the RTL and on a copy with raster_row bit 9 stuck at 0, where it must fail |
 | `make bench_width4` | the bench at RECON_WIDTH 4 |
+| `make mutant-proofs` | k-induction proofs that the survivors 8, 27, 28 and 102 of the sign-off's `--seed 1` draw are equivalent (runs/r21_mutant_proofs.rst) |
+| `make mutant-proofs-fault` | the mutant 28 proof on mutant 10, which must end on a counterexample |
 | `make cases` | writes the test cases from the reference model |
 
 `build/` may be a link to a folder elsewhere. Nothing under it is committed.
