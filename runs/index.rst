@@ -216,3 +216,12 @@ Table
      - 0
      - 0 router violations; deck passes
      - 67,851 placed cells; 2,769 hold buffers; SLVT 8.50%
+   * - r21
+     - d73c1b2
+     - equivalence proofs of the ``--seed 1`` survivors (``make mutant-proofs``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4 of 4 survivors proved equivalent, mutant 8 with a reset gap
