@@ -24,10 +24,15 @@ ECO every net was routed again from its guides, so timing, clock latency and
 skew, lane margins, slew, parasitics, cell count and power are r20's. The
 outline, pins, supply pins, power grid and M7 reservation follow from the
 floorplan and power grid scripts and the area of the frozen RTL, and the ECO
-changed none of them. The hand-off views were built from r20 (see
-`Hand-off views`_).
+changed none of them.
 
-The block is signed off. The sign-off of r20 gave **SIGNOFF PASS** in
+Run r22 rebuilt the whole flow from a clean checkout and gave the same
+layout: the same routed database, DEF and netlist, GDS of the same geometry,
+and the same sign-off figures. The release and its hand-off views come from
+r22, so every figure of r20 below holds for the release (see `Hand-off
+views`_).
+
+The block is signed off. The sign-off of r22 gave **SIGNOFF PASS** in
 ``make signoff``, whose project checks also passed on the same layout, and
 **SIGNOFF PASS** again in the release run. `Sign-off status`_ gives the
 figures.
@@ -732,10 +737,11 @@ Hand-off views
 
 ``make views`` writes the hand-off views of the final database into
 build/vdcm_decoder/views/, and reads each one back with its own tool. The 14
-views that stand there now were built from the final database of r20, the
-release layout, and each passed its read-back. They hold the cells that the
-ECO added and resized, and the Liberty models and the standalone SDC files
-carry r20's timing and clock arrivals.
+views that stand there now were built from the final database of r22, the
+release layout, and each passed its read-back. They are the same files as
+those built from r20, apart from the date lines of the GDS and the SPEF. They
+hold the cells that the ECO added and resized, and the Liberty models and the
+standalone SDC files carry r20's timing and clock arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -783,7 +789,8 @@ the view.
 Sign-off status
 ===============
 
-The sign-off judged r20 in both modes at SS, TT and FF. ``make signoff``
+The sign-off judged r20, and then r22, its rebuild from a clean checkout, in
+both modes at SS, TT and FF, with the same figures. ``make signoff`` on r22
 ended with these lines::
 
    SIGNOFF PASS vdcm_decoder: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
@@ -794,10 +801,10 @@ one::
 
    SIGNOFF PASS vdcm_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-An earlier run on the same layout gave SIGNOFF FAIL on one item alone, a row
-of signoff/pending for a slack miss that r20 no longer has. The row was
-removed before these two runs. The figures below are the same in all three
-runs.
+An earlier run on r20 gave SIGNOFF FAIL on one item alone, a row of
+signoff/pending for a slack miss that r20 no longer has. The row was removed
+before the passing runs. The figures below are the same in every run on r20
+and r22.
 
 .. list-table:: Sign-off of r20
    :header-rows: 1

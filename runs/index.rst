@@ -225,3 +225,12 @@ Table
      - n/a
      - n/a
      - 4 of 4 survivors proved equivalent, mutant 8 with a reset gap
+   * - r22
+     - 8b38dee
+     - the whole flow from a clean checkout of c1cc426, r20's layout rebuilt exactly; SIGNOFF PASS, 30 checks with ``--release`` (release 1.0)
+     - +110.2
+     - 0.0
+     - +3.6
+     - 0
+     - 0 router violations; deck passes
+     - 67,851 placed cells; 2,769 hold buffers; SLVT 8.50%

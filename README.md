@@ -11,28 +11,32 @@ coding follows the structure of VESA VDC-M, but the decoder is not claimed to
 conform to VDC-M: the *vdcm_decoder specification* (doc/specification.rst)
 defines every code and rule that it decodes.
 
-![Routed layout, run r20](runs/r20_route.png)
+![Routed layout, runs r20 and r22](runs/r20_route.png)
 
-The released layout (run r20, M3 to M7 without the supply mesh): the four
-line buffer RAMs along the north edge in two mirrored pairs, the balance
-FIFO register files along the south edge, the link pins west, the lane pins
-east, the ring pins north and the scan pins south.
+The released layout (run r20, rebuilt identically from a clean checkout as
+r22; M3 to M7 without the supply mesh): the four line buffer RAMs along the
+north edge in two mirrored pairs, the balance FIFO register files along the
+south edge, the link pins west, the lane pins east, the ring pins north and
+the scan pins south.
 
 ## Status
 
-**Release 1.0** is the layout of run r20: the flow of commit f5513b0 to a
-routed and ECO-repaired database, judged by `make signoff` at commit
-5161dc4 and by `signoff run signoff/vdcm_decoder.toml --release`.
-Both gave **SIGNOFF PASS** in `func` and `shift` at SS, TT and FF (29 and
-30 checks passed), and the project's checks passed on the same layout:
-skew and insertion delay per domain and gated branch, lane margins and
-forwarded clock spread at SS and FF, SLVT share, routed layers and the M7
-reservation, floorplan and scan, the scan shift simulation and the
-four-state reset simulation (runs/r20_eco_signed_off.rst). The block is
-signed off. The build folder of these runs was built by make from committed
-files, stage by stage over several runs (its placement is r14's, whose
-inputs have not changed since). A rebuild of the whole flow from a clean
-checkout was not run for this release.
+**Release 1.0** is the layout of run r22: `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder, which ran
+every stage from synthesis to GDS from committed files in 2 h 30 min and
+rebuilt r20's layout exactly (the same routed database, DEF and netlist, and
+GDS of the same geometry). The sign-off of that run, at commit 8b38dee, gave
+**SIGNOFF PASS** in `func` and `shift` at SS, TT and FF (29 checks passed),
+and the project's checks passed on the same layout: skew and insertion delay
+per domain and gated branch, lane margins and forwarded clock spread at SS and
+FF, SLVT share, routed layers and the M7 reservation, floorplan and scan, the
+scan shift simulation and the four-state reset simulation. `signoff run
+signoff/vdcm_decoder.toml --release` on the same build folder gave SIGNOFF
+PASS with 30 checks passed, and `make views` built and read back every view
+there (runs/r22_clean_checkout.rst). The sign-off ran twice on that build
+folder, because from the clone's first folder it found no locked limits to
+compare; the second run, in a folder where it did, rebuilt no stage and passed
+the lock check too. The block is signed off.
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
@@ -42,7 +46,7 @@ clock gates for slew at TT, buffers output ports driven by logic and
 repairs slew, setup and hold on the extracted layout; r19 ran it at a 4 ps
 hold margin and came out of its full reroute at -3.1 ps on two endpoints,
 and r20 at 12 ps met everything. The causes and fixes of each class are in
-the run records r09 to r20.
+the run records r09 to r20, and r22 records the rebuild from a clean checkout.
 
 Open: mutant 24 of the default draw (raster_row bit 9) is caught only by
 `make tall`, a run of over 70 s kept out of the bench's run list, so the
@@ -59,13 +63,14 @@ reason from a report, a review or a failing test.
 
 ## Targets and results
 
-Figures are from the sign-off of run r20 unless the row names the
-project's own check, which ran by `make signoff` on the same layout. r08,
+Figures are from the sign-off of run r22 (commit 8b38dee, the layout of r20
+rebuilt from a clean checkout, with the same figures) unless the row names
+the project's own check, which ran by `make signoff` on the same layout. r08,
 the first routed layout, is given for comparison. SS is 0.63 V and 100 C.
 
-| Target | Limit | r08 | r20 (release 1.0) |
+| Target | Limit | r08 | r22 (release 1.0) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in `func` and `shift` at SS, TT and FF | FAIL: slack, clocks, electrical | SIGNOFF PASS (29 checks; 30 with `--release`) |
+| Sign-off | SIGNOFF PASS in `func` and `shift` at SS, TT and FF | FAIL: slack, clocks, electrical | SIGNOFF PASS (29 checks; 30 with `--release`), from a clean checkout |
 | clk_core setup at SS | 0 ps slack | -97.2 ps | +110.2 ps (+241.3 ps in shift) |
 | Hold, worst corner | 0 ps slack | -19.9 ps | +3.6 ps at FF, +15.5 ps at SS |
 | Sustained pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
@@ -86,13 +91,13 @@ the first routed layout, is given for comparison. SS is 0.63 V and 100 C.
 | Coverage | 90% of lines and branches | 99.50%, 98.26% | 99.50%, 98.26% |
 | Mutants | 85% of 30, 70% of 20 in control | 90%, 100% | 90%, 100% |
 | Scan shift and reset simulations | pass | pass | pass on all eight chains; four-state reset pass (check) |
-| CI time | 20 minutes | 29 minutes | 15.9 minutes (953 s), CI on commit d3a3483 |
+| CI time | 20 minutes | 29 minutes | 16.7 minutes (1,001 s), CI on commit c1cc426 |
 
 ## Hand-off views
 
 `make views` writes them from the final database into
 `build/vdcm_decoder/views/` and reads each back with its own tool. They were
-built and read back on the layout of r20.
+built and read back on the layout of r22, in its clean checkout.
 
 | View | File |
 |---|---|
