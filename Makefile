@@ -7,7 +7,9 @@ export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export NUM_THREADS ?= 8
 export RECON_WIDTH ?= 2
 export SYNTH_VT ?= LVT
-export SDC_FILE := constraints/func.sdc
+# The flow implements against func_1g, the 1.0 GHz grade: its constraints are func's with clk_core at 1,000 ps.
+# Sign-off then times the same layout in func (1,176 ps) and func_1g.
+export SDC_FILES := constraints/func_1g.sdc constraints/func.sdc
 export TMPDIR := /tmp
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
@@ -93,8 +95,8 @@ include flow/views.mk
 # Sign-off
 # The sign-off command judges the final database, then the project's own checks run on the same layout:
 # clock trees, lanes, SLVT share, routed layers, floorplan and scan, the scan shift simulation and the
-# four-state reset simulation. Each runs even when an earlier one fails, and any failure fails the target.
-SIGNOFF_CHECKS ?= checks check-floorplan scan_shift xcheck
+# four-state reset simulation, and the drop-in check against release 1.0. Each runs even when an earlier one fails, and any failure fails the target.
+SIGNOFF_CHECKS ?= checks check-floorplan scan_shift xcheck check-dropin
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 # Only the verdict SIGNOFF PASS passes the target: SIGNOFF OPEN ends with status 0 too.

@@ -27,7 +27,7 @@
     {
       "port": "clk_core",
       "period_ns": 1.176,
-      "target_ns": 1.176
+      "target_ns": 1.0
     },
     {
       "port": "clk_link",

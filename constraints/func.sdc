@@ -3,7 +3,14 @@
 # Times are in ps and capacitances in fF, the units of the cell libraries.
 
 # clk_core
-set core_period 1176
+# 1,176 ps in func. The 1.0 GHz grade's mode func_1g reads constraints/func_1g.sdc first, which sets
+# ::core_period_ps to 1,000, and every bound below that counts the core period (the crossings, the resets,
+# the test pins and the scan ports of clk_core) then counts 1,000 ps.
+if {[info exists ::core_period_ps]} {
+  set core_period $::core_period_ps
+} else {
+  set core_period 1176
+}
 create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 35 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]

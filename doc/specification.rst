@@ -558,6 +558,50 @@ The four source clocks are asynchronous to each other. Hold uncertainty is 8
 ps on every clock. The mode ``func`` uses these periods, and the mode
 ``shift`` runs every clock at 10 ns with the same uncertainties.
 
+Speed grades
+------------
+
+The block has two speed grades of clk_core on one layout, with the same
+function, outline, signal and supply pins and M7 reservation:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Grade
+     - Mode
+     - clk_core
+     - Timed
+   * - 850 MHz
+     - ``func``
+     - 1.176 ns
+     - setup at SS, hold at SS and FF, as in the table above
+   * - 1.0 GHz
+     - ``func_1g``
+     - 1.000 ns
+     - setup at SS (0.63 V, 100 C) with 5% OCV, hold at SS and FF
+
+In ``func_1g`` clk_core has the uncertainties of ``func``: 35 ps for setup and
+8 ps for hold. Every bound that counts the core period counts 1,000 ps in
+that mode: the crossing bounds, the reset pins and the test pins, and the scan
+ports of the chains that shift on clk_core. clk_link, clk_px, tx_clk0 to
+tx_clk3 and clk_ring, and every port budget, are as in ``func``. Every other
+target holds in the same layout at both grades: the lane windows of 700 ps
+each side at the pins at SS and FF, the forwarded clock spread within 100 ps,
+the clock skew of 80 ps in each domain, insertion delay of at most 350 ps on
+clk_core and clk_px, clock slew of at most 60 ps at TT, SLVT at most 35% of
+cells, static IR drop within 2.5% on each rail, signals on M2 to M7 with a
+third of the M7 tracks left free, M8 and M9 for the supply, and the die area
+of 45,500 to 46,000 um2. Power and static IR drop are judged in
+``func_1g``, where the block draws most, with the workload run at 1.0 ns;
+the workload's power is given for both grades.
+
+The layout is implemented against ``func_1g``: the flow reads its constraints
+from synthesis on, and ``func`` then passes with the margin of the longer
+period. The bench keeps running clk_core at 1.176 ns. The pixel rate of the
+workload at 1.0 ns is not a target of the faster grade, because the lanes
+limit the output at either grade.
+
 .. list-table::
    :header-rows: 1
    :widths: 25 75
@@ -602,9 +646,12 @@ Constraints
 -----------
 
 The constraints are ``constraints/func.sdc`` and ``constraints/shift.sdc``, in
-ps and fF, arranged by clock and interface. Each crossing gets
-``set_max_delay -ignore_clock_latency`` of at most 1,176 ps, the fastest
-period, and ``set_false_path -hold``. No clock groups are used. The link, ring
+ps and fF, arranged by clock and interface. The mode ``func_1g`` reads
+``constraints/func_1g.sdc``, which sets the clk_core period to 1,000 ps,
+ahead of ``constraints/func.sdc``. Each crossing gets
+``set_max_delay -ignore_clock_latency`` of at most the clk_core period, the
+fastest (1,176 ps in ``func``, 1,000 ps in ``func_1g``), and
+``set_false_path -hold``. No clock groups are used. The link, ring
 and scan port delays are set through ``at_mean_arrival``. The lane ports are
 constrained on their own generated clocks without it
 (``set_output_delay -clock tx_clk<i> -max 700 -min -700``), because their limit

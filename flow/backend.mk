@@ -9,7 +9,7 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
 # Clock trees, timing repair at both corners
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/3_place.odb $(SDC_FILE) flow/cts.tcl flow/slvt_rule.tcl flow/lane_clocks.tcl flow/scan_restitch.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/3_place.odb $(SDC_FILES) flow/cts.tcl flow/slvt_rule.tcl flow/lane_clocks.tcl flow/scan_restitch.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call openroad_stage,flow/cts.tcl,$(BUILD_DIR)/cts.log,5400)
@@ -43,20 +43,19 @@ route: $(BUILD_DIR)/5_route.odb
 
 # Final database, netlist, parasitics, timing, GDS and picture
 $(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(SDC_FILE) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)
 	@grep -E '^(Nets without|Nets renamed)' $(BUILD_DIR)/finish.log
-	@echo "final_timing: logs in $(BUILD_DIR)/final_timing_SS.log and final_timing_FF.log"
-	for corner in SS FF; do \
-	  CORNER=$$corner QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
-	    flow/final_timing.tcl > $(BUILD_DIR)/final_timing_$$corner.log 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/final_timing_$$corner.log; exit 1; }; \
-	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(BUILD_DIR)/final_timing_$$corner.log; then \
-	    echo "final_timing_$$corner.log: constraint matches nothing"; exit 1; fi; \
-	done
-	@grep -hE '^  (SS|FF) ' $(BUILD_DIR)/final_timing_SS.log $(BUILD_DIR)/final_timing_FF.log
+	@echo "final_timing: logs in $(BUILD_DIR)/final_timing_MODE_CORNER.log, for func_1g and func at SS and FF"
+	for mode in func_1g func; do for corner in SS FF; do \
+	  log=$(BUILD_DIR)/final_timing_$${mode}_$$corner.log; \
+	  MODE=$$mode CORNER=$$corner QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+	    flow/final_timing.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	  if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $$log; then echo "$$log: constraint matches nothing"; exit 1; fi; \
+	done; done
+	@grep -hE '^  func' $(BUILD_DIR)/final_timing_func*.log
 	@echo "gds: log in $(BUILD_DIR)/gds.log"
 	timeout 1800 klayout -zz -r flow/gds.py -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -rd design=$(DESIGN) \
 	  > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }

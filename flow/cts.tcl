@@ -27,7 +27,7 @@ read_db $build/3_place.odb
 # The constraints are read twice in this session and case analysis, once set,
 # would stay, so the pins are free from the first reading on.
 set ::test_pins_free 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
@@ -469,7 +469,7 @@ write_db $build/4_1_tree.odb
 # clock arrival. Scan enable and test mode stay free, so shift paths get hold
 # repair too.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 estimate_parasitics -placement
 
 proc report_slack {} {

@@ -3,6 +3,7 @@
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set_thread_count $::env(NUM_THREADS)
 
 # Read one corner
@@ -20,13 +21,16 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64} {
 }
 read_db $build/6_final.odb
 
-# Read the functional constraints and the parasitics
+# Read the constraints of one functional mode and the parasitics
+# func_1g is func with clk_core at 1,000 ps: its first file sets the period.
 set ::clock_tree_built 1
-read_sdc $::env(SDC_FILE)
+foreach sdc [dict get {func {constraints/func.sdc} func_1g {constraints/func_1g.sdc constraints/func.sdc}} $mode] {
+  read_sdc $sdc
+}
 read_spef $build/6_final.spef
 
 # Report each clock
-puts "\nTiming of the extracted layout at $corner"
+puts "\nTiming of the extracted layout in $mode at $corner"
 foreach delay {max min} {
   foreach clock {clk_core clk_px clk_link clk_ring tx_clk0 tx_clk1 tx_clk2 tx_clk3} {
     set worst [find_timing_paths -path_delay $delay -path_group $clock -group_path_count 1]
@@ -40,7 +44,7 @@ foreach delay {max min} {
     foreach path $failing {
       set tns [expr {$tns + [get_property $path slack]}]
     }
-    puts [format "  %-2s %-3s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" $corner $delay $clock \
+    puts [format "  %-7s %-2s %-3s %-9s WNS %8.1f ps  TNS %10.1f ps  failing %d" $mode $corner $delay $clock \
       $wns $tns [llength $failing]]
   }
 }

@@ -24,7 +24,7 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64} {
 # Read the netlist and constraints
 read_verilog $build/synth.v
 link_design $design
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 
 # Give every constant load a tie cell of its own
 # The new ties are left unplaced like the rest of the netlist.

@@ -16,7 +16,7 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64} {
 }
 read_db $build/2_pdn.odb
 set test_pins_free 1
-read_sdc $::env(SDC_FILE)
+foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 source $platform/setRC.tcl
 set_global_routing_layer_adjustment M2-M7 0.25
 

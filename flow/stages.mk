@@ -18,7 +18,7 @@ endef
 
 # Floorplan with scan flops, macros, pins and the M7 reservation
 $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
-	$(call stamp,$@,$(BUILD_DIR)/synth.v $(SDC_FILE) flow/floorplan.tcl flow/scan_swap.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/synth.v $(SDC_FILES) flow/floorplan.tcl flow/scan_swap.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(call openroad_stage,flow/floorplan.tcl,$(BUILD_DIR)/floorplan.log,1800)
@@ -38,7 +38,7 @@ pdn: $(BUILD_DIR)/2_pdn.odb
 
 # Placement, scan stitching, repair and the placed timing
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/2_pdn.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/2_pdn.odb $(SDC_FILE) flow/place.tcl flow/scan_stitch.tcl flow/slvt_rule.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/2_pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/slvt_rule.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(call openroad_stage,flow/place.tcl,$(BUILD_DIR)/place.log,3600)

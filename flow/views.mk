@@ -2,17 +2,23 @@
 
 VIEWS_DIR = $(BUILD_DIR)/views
 VIEWS_WORK = $(BUILD_DIR)/views_work
-VIEW_MODES ?= func shift
+VIEW_MODES ?= func shift func_1g
 VIEW_CORNERS ?= SS TT FF
 MODEL_CORNERS ?= SS FF
+# Timing models: the 850 MHz grade's by corner, as release 1.0 named them, and the 1.0 GHz grade's
+MODELS = $(MODEL_CORNERS) $(addprefix func_1g_,$(MODEL_CORNERS))
+# Constraint files of each mode: func_1g reads its period first, then func's constraints
+VIEW_SDC_func = constraints/func.sdc
+VIEW_SDC_shift = constraints/shift.sdc
+VIEW_SDC_func_1g = constraints/func_1g.sdc constraints/func.sdc
 VIEWS_THREADS ?= 2
 VIEWS_ENV = BUILD_DIR=$(BUILD_DIR) VIEWS_DIR=$(VIEWS_DIR) VIEWS_WORK=$(VIEWS_WORK) DESIGN=$(DESIGN) \
-  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(VIEWS_THREADS) MODEL_CORNERS="$(MODEL_CORNERS)"
+  PLATFORM_DIR=$(PLATFORM_DIR) NUM_THREADS=$(VIEWS_THREADS) MODEL_CORNERS="$(MODELS)"
 VIEWS_OPENROAD = QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -exit -threads $(VIEWS_THREADS)
 
 PHYSICAL_VIEWS = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .v _physical.v _pins.csv)
 VIEW_SDCS = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
-VIEW_LIBS = $(foreach corner,$(MODEL_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+VIEW_LIBS = $(foreach model,$(MODELS),$(VIEWS_DIR)/$(DESIGN)_$(model).lib)
 VIEW_FILES = $(VIEWS_DIR)/$(DESIGN).gds $(VIEWS_DIR)/$(DESIGN).spef $(PHYSICAL_VIEWS) $(VIEW_SDCS) $(VIEW_LIBS)
 VIEW_READS = $(addprefix $(VIEWS_WORK)/read_,gds.ok netlist.ok abstract.ok) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/read_$(mode)_$(corner).ok))
@@ -68,15 +74,19 @@ $(PHYSICAL_VIEWS) &: $(BUILD_DIR)/6_final.odb flow/views_physical.tcl
 # Standalone constraints of each mode and corner
 # $(call view_sdc,MODE,CORNER)
 define view_sdc
-$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef constraints/$(1).sdc flow/views_sdc.tcl
+$(VIEWS_DIR)/$(DESIGN)_$(1)_$(2).sdc: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef $(VIEW_SDC_$(1)) flow/views_sdc.tcl
 	$$(call views_step,$(1) constraints at $(2),$(VIEWS_WORK)/$(1)_$(2).log,$(VIEWS_ENV) VIEW_MODE=$(1) CORNER=$(2) \
-	  VIEW_SDC=constraints/$(1).sdc $(VIEWS_OPENROAD) flow/views_sdc.tcl)
+	  VIEW_SDC="$(VIEW_SDC_$(1))" $(VIEWS_OPENROAD) flow/views_sdc.tcl)
 endef
 $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
-# Timing models, functional mode, one corner a session
-$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func_%.sdc $(BUILD_DIR)/6_final.spef flow/views_model.tcl
-	$(call views_step,timing model at $*,$(VIEWS_WORK)/model_$*.log,$(VIEWS_ENV) CORNER=$* $(VIEWS_OPENROAD) flow/views_model.tcl)
+# Timing models, one functional mode and one corner a session
+# $(DESIGN)_SS.lib and _FF.lib are the 850 MHz grade's (func), $(DESIGN)_func_1g_SS.lib and _FF.lib the
+# 1.0 GHz grade's.
+$(foreach corner,$(MODEL_CORNERS),$(eval $(VIEWS_DIR)/$(DESIGN)_$(corner).lib: $(VIEWS_DIR)/$(DESIGN)_func_$(corner).sdc))
+$(foreach corner,$(MODEL_CORNERS),$(eval $(VIEWS_DIR)/$(DESIGN)_func_1g_$(corner).lib: $(VIEWS_DIR)/$(DESIGN)_func_1g_$(corner).sdc))
+$(VIEW_LIBS): $(VIEWS_DIR)/$(DESIGN)_%.lib: $(BUILD_DIR)/6_final.spef flow/views_model.tcl
+	$(call views_step,timing model $*,$(VIEWS_WORK)/model_$*.log,$(VIEWS_ENV) MODEL=$* $(VIEWS_OPENROAD) flow/views_model.tcl)
 
 # Read-back of each view
 # Each read-back is a command of its own, so that the faults below can run it

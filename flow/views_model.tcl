@@ -4,7 +4,16 @@ set build $::env(BUILD_DIR)
 set views $::env(VIEWS_DIR)
 set work $::env(VIEWS_WORK)
 set platform $::env(PLATFORM_DIR)
-set corner $::env(CORNER)
+# MODEL is a corner (SS, FF) for the 850 MHz grade, whose constraints are func's, or func_1g_ and a
+# corner for the 1.0 GHz grade.
+set model $::env(MODEL)
+if {![regexp {^(?:(func_1g)_)?(SS|TT|FF)$} $model -> mode corner]} {
+  puts "views: FAIL, unknown model $model"
+  exit 1
+}
+if {$mode eq ""} {
+  set mode func
+}
 set_thread_count $::env(NUM_THREADS)
 
 # Read one corner
@@ -22,7 +31,7 @@ foreach macro {fakeram7_256x256 fakeregfile_128x64} {
 }
 read_db $build/6_final.odb
 set design [[ord::get_db_block] getName]
-set name ${design}_func_$corner
+set name ${design}_${mode}_$corner
 
 # Write the timing model
 # It is written from the standalone constraints of this corner with two
@@ -65,7 +74,7 @@ puts "views: model constraints without the driving cell of $clock_ports and with
 read_sdc $work/${name}_model.sdc
 read_spef $build/6_final.spef
 report_wns
-write_timing_model -library_name ${design}_$corner -cell_name $design $work/${design}_${corner}_raw.lib
+write_timing_model -library_name ${design}_$model -cell_name $design $work/${design}_${model}_raw.lib
 
 # Keep only the real edges of the forwarded clocks
 # write_timing_model gives each arc from a clock edge both output edges.
@@ -91,7 +100,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 
-set file [open $work/${design}_${corner}_raw.lib]
+set file [open $work/${design}_${model}_raw.lib]
 set lines [split [read $file] \n]
 close $file
 set kept {}
@@ -152,8 +161,8 @@ if {[lsort $removed] ne [lsort $supplies]} {
   puts "views: FAIL, supply pins [lsort $removed] removed from the model, expected [lsort $supplies]"
   exit 1
 }
-set file [open $views/${design}_$corner.lib w]
+set file [open $views/${design}_$model.lib w]
 puts -nonewline $file [join $kept \n]
 close $file
-puts "views: wrote ${design}_$corner.lib, the arcs of [dict keys $dropped] trimmed to their real edges,\
+puts "views: wrote ${design}_$model.lib, the arcs of [dict keys $dropped] trimmed to their real edges,\
   supply pins $removed left out"

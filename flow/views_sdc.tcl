@@ -26,7 +26,9 @@ set name ${design}_${mode}_$corner
 
 # Read the constraints as sign-off does
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_SDC)
+foreach sdc $::env(VIEW_SDC) {
+  read_sdc $sdc
+}
 read_spef $build/6_final.spef
 report_wns
 report_tns
