@@ -57,18 +57,21 @@ puts [format "clk_core root buffer at %.2f %.2f um" {*}[lmap value [$root getLoc
 
 # Split pins into clusters by location
 # Halves are taken across the longer side of the bounding box until each
-# cluster has at most size pins and a half perimeter of at most span.
-proc cluster {pins size span} {
+# cluster has at most size loads and a half perimeter of at most span. A clock
+# gate's pin counts gate_weight loads.
+proc cluster {pins size span {gate_weight 1}} {
   set xs {}
   set ys {}
+  set weight 0
   foreach pin $pins {
     lassign [$pin getAvgXY] -> x y
     lappend xs $x
     lappend ys $y
+    incr weight [expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? $gate_weight : 1}]
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $pins] < 2 || ([llength $pins] <= $size && $width + $height <= $span)} {
+  if {[llength $pins] < 2 || ($weight <= $size && $width + $height <= $span)} {
     return [list $pins]
   }
   set keyed {}
@@ -77,8 +80,8 @@ proc cluster {pins size span} {
   }
   set sorted [lmap item [lsort -integer -index 0 $keyed] {lindex $item 1}]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-                 [cluster [lrange $sorted $half end] $size $span]]
+  return [concat [cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span $gate_weight] \
+                 [cluster [lrange $sorted $half end] $size $span $gate_weight]]
 }
 
 # Centre of a list of pins
@@ -94,10 +97,16 @@ proc centre {pins} {
 }
 
 # Clone the clock gates down to leaf clusters
-# Each clone drives at most 24 flops within 25 um from their centre, in place
+# Each clone drives at most 12 flops within 25 um from their centre, in place
 # of a leaf buffer, so that a gated flop passes as many stages as a free one.
-# A clone shares the clock, enable and scan enable nets of its gate.
+# A clone shares the clock, enable and scan enable nets of its gate. Free
+# flops go 24 to a cluster buffer below, but a clock gate is weaker than the
+# largest cluster buffer: with 24 flops to a gate, the prediction loop's
+# gates reached ICGx5 with 17 or 18 flops each and still held the latest
+# sinks of clk_core, 338 ps with placement estimates in run r25's second
+# tree, and with 12 the latest sink came to 333 ps.
 set cluster_size 24
+set gate_cluster_size 12
 set cluster_span [ord::microns_to_dbu 25.0]
 set gates [lmap inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {set inst} else continue
@@ -107,7 +116,7 @@ foreach gate $gates {
   set gated [[$gate findITerm GCLK] getNet]
   set loads [lmap pin [$gated getITerms] {if {[$pin isInputSignal]} {set pin} else continue}]
   set index 0
-  foreach group [cluster $loads $cluster_size $cluster_span] {
+  foreach group [cluster $loads $gate_cluster_size $cluster_span] {
     if {$index == 0} {
       set inst $gate
     } else {
@@ -240,7 +249,11 @@ foreach {pin net} $cut {
 # channels between the line buffer macros some loads stood up to 85 um away.
 # Each last net is cut into clusters of at most 12 loads within 20 um, and
 # each further cluster gets a copy of the buffer at its centre, driven by the
-# same net.
+# same net. A clock gate counts as two loads: its clock pin takes 2.2 fF at
+# SS, twice a cluster buffer's, and the last nets that fed 12 gates of the
+# prediction loop's registers held the latest 400 sinks of clk_core, up to
+# 342 ps with placement estimates, where the drivers' flops had a median of
+# 284 ps (run r24).
 set added 0
 foreach inst [$block getInsts] {
   if {![string match clkbuf_* [$inst getName]] || [string match clkbuf_cluster_* [$inst getName]]} {
@@ -259,7 +272,7 @@ foreach inst [$block getInsts] {
   }
   set input [[$inst findITerm A] getNet]
   set index 0
-  foreach group [cluster $loads 12 [ord::microns_to_dbu 20.0]] {
+  foreach group [cluster $loads 12 [ord::microns_to_dbu 20.0] 2] {
     if {$index == 0} {
       set buffer $inst
     } else {
@@ -351,10 +364,23 @@ for {set round 1} {$round <= 5} {incr round} {
 # sizing is early or late upstream, where sizing cannot reach: a split copy of
 # a last tree buffer can stand far from its parent, and its whole net is then
 # late (365 ps against a median of 283 in r14). Each such driver moves to the
-# last tree net within 40 um, with fewer than 15 loads, whose output arrival
-# best offsets its error, if that brings it at least 10 ps closer. One round
-# took the r14 tree from 115.6 to 69.1 ps of skew; a second added load to the
-# new parents and made it worse.
+# last tree net within 40 um whose output arrival best offsets its error, if
+# that brings it at least 10 ps closer and the net keeps at most 12 loads,
+# clock gates counted twice as in the split above. One round took the r14
+# tree from 115.6 to 69.1 ps of skew; a second added load to the new parents
+# and made it worse. The load limit counts the drivers already moved: with a
+# limit of 14 pins, one net gathered 12 clock gates of the prediction loop's
+# registers, and their flops became the latest 200 sinks of clk_core, up to
+# 346 ps (run r25's first tree).
+proc load_weight {net} {
+  set weight 0
+  foreach pin [$net getITerms] {
+    if {[$pin isInputSignal]} {
+      incr weight [expr {[string match ICG* [[[$pin getInst] getMaster] getName]] ? 2 : 1}]
+    }
+  }
+  return $weight
+}
 proc output_arrival {inst} {
   set pin [$inst getFirstOutput]
   return [get_property [get_pins "[$inst getName]/[[$pin getMTerm] getName]"] arrival_max_rise]
@@ -409,7 +435,8 @@ proc reparent_drivers {drivers} {
           continue
         }
         set net [[$candidate getFirstOutput] getNet]
-        if {$net eq $parent_net || [llength [$net getITerms]] >= 15} {
+        set own_weight [expr {[string match ICG* [[$inst getMaster] getName]] ? 2 : 1}]
+        if {$net eq $parent_net || [load_weight $net] + $own_weight > 12} {
           continue
         }
         set candidate_clock [get_property [get_pins "[$candidate getName]/A"] clocks]

@@ -10,6 +10,9 @@ export ECO_SETUP_MARGIN_PS ?= 5
 export ECO_SLEW_MARGIN_PERCENT ?= 10
 # Clock pins' slew target at TT, a tenth under the specification's 60 ps
 export ECO_CLOCK_SLEW_PS ?= 54
+# Detailed routing attempts: incremental ones, each clearing the nets of the instances where the earlier ones
+# stopped on DRT-1231, then a last one that routes every net from its guide
+export ECO_ROUTE_ATTEMPTS ?= 5
 
 .PHONY: eco
 
@@ -25,9 +28,10 @@ endef
 # Extraction, timing, repair and routing of the changes, then extraction and timing again
 # Timing before and after the ECO is read one corner a session, with 5_route.sdc, which the ECO keeps.
 # Detailed routing runs in a session of its own. When it stops with DRT-1231 (exit status 3 of
-# eco_route.tcl), a second session routes every net again from its guide.
+# eco_route.tcl), another session clears the nets of the stopping pin's instance too and routes again
+# incrementally, and the last of ECO_ROUTE_ATTEMPTS routes every net again from its guide.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_route.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_eco_before.spef,flow/extract.tcl,$(BUILD_DIR)/eco_extract_before.log,1800)
@@ -37,15 +41,16 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call eco_session,TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco_before.spef TIMING_SDC=$(BUILD_DIR)/5_route.sdc,flow/eco_clock_slew.tcl,$(BUILD_DIR)/eco_clock_slew.log,1800)
 	@grep -E '^Clock pins over' $(BUILD_DIR)/eco_clock_slew.log
 	$(call eco_session,,flow/eco.tcl,$(BUILD_DIR)/eco.log,3600)
+	@rm -f $(BUILD_DIR)/5_2_eco_route_stops.txt
 	@if [ -f $(BUILD_DIR)/5_2_eco_placed.odb ]; then \
-	  for attempt in 1 2; do \
+	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	    log=$(BUILD_DIR)/eco_route_$$attempt.log; \
 	    echo "eco_route: attempt $$attempt, log in $$log"; \
-	    ECO_ROUTE_ATTEMPT=$$attempt QT_QPA_PLATFORM=offscreen timeout 14400 \
+	    ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(ECO_ROUTE_ATTEMPTS) QT_QPA_PLATFORM=offscreen timeout 14400 \
 	      openroad -no_init -no_splash -exit -threads $(DETAIL_ROUTE_THREADS) flow/eco_route.tcl > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \
-	    if [ $$status -ne 3 ] || [ $$attempt -eq 2 ]; then tail -20 $$log; exit 1; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then tail -20 $$log; exit 1; fi; \
 	    grep -E '^DRT-1231 on' $$log; \
 	  done; \
 	fi

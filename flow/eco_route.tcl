@@ -2,20 +2,54 @@
 
 set build $::env(BUILD_DIR)
 set attempt $::env(ECO_ROUTE_ATTEMPT)
+set last $::env(ECO_ROUTE_LAST)
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
 
 read_db $build/5_2_eco_placed.odb
 set block [ord::get_db_block]
 
-# Route every net from its guide in the second attempt
-# An ECO route can stop with DRT-1231 (a pin without access point) on a net
-# that was not changed. On r08 it did so three times, on other nets each
-# time, and once in the third iteration after the nets named before had been
-# cleared. The second attempt therefore removes every wire, so that no old
-# wire can stop it. It runs in a session of its own, because the router keeps
-# its memory after the error (19.6 GB on r08).
-if {$attempt == 2} {
-  set cleared 0
+# A signature of each net's wire: its entries, shapes and bounding box
+# The nets whose signature differs after routing, or that had no wire
+# before it, are the nets that the ECO route laid again.
+proc wire_signatures {block} {
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      dict set signatures [$net getName] none
+    } else {
+      set box [$wire getBBox]
+      dict set signatures [$net getName] [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $signatures
+}
+
+# Clear the nets of the instances where an earlier attempt stopped
+# An ECO route can stop with DRT-1231 (a pin without access point) on a pin
+# that the ECO did not move. In release 1.0's ECO (run r23) the stopping
+# pin, groups.entry[201]_reg/D, kept its place, its neighbours and their fill
+# within 2 um, and its own net kept its wire; the flop's clock net alone had
+# been cleared, because the ECO had sized up its clock gate for slew at TT.
+# The router stopped in its first iteration while it relaid that clock net
+# beside the data pin's old wire. Each attempt before the last therefore
+# clears the wires of every net on the instances named so far and routes
+# again incrementally. The last attempt routes every net from its guide, as
+# the ECO did for every stop until run r23. Each attempt runs in a session of
+# its own, because the router keeps its memory after the error (19.6 GB on
+# r08).
+set stopped_file $build/5_2_eco_route_stops.txt
+set stopped {}
+if {$attempt > 1 && [file exists $stopped_file]} {
+  set file [open $stopped_file]
+  set stopped [split [string trim [read $file]] "\n"]
+  close $file
+}
+set cleared 0
+if {$attempt == $last} {
   foreach net [$block getNets] {
     if {[$net getWire] ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
       odb::dbWire_destroy [$net getWire]
@@ -23,7 +57,24 @@ if {$attempt == 2} {
     }
   }
   puts "Wires removed from all $cleared routed nets"
+} else {
+  foreach pin_name $stopped {
+    set inst [$block findInst [file dirname $pin_name]]
+    if {$inst eq "NULL"} {
+      puts "Error: no instance for the stopped pin $pin_name"
+      exit 1
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  puts "Attempt $attempt: wires removed from $cleared nets on [llength $stopped] instances where earlier attempts stopped"
 }
+set before [wire_signatures $block]
 
 # Route in detail
 # Signals stay on M2 to M7, as in the routing stage.
@@ -38,15 +89,28 @@ set failed [catch {
 } message]
 set route_log [utl::teeStringEnd]
 
-# Ask for the second attempt after DRT-1231
-# The make rule starts it on exit status 3.
+# Ask for another attempt after DRT-1231
+# The make rule starts it on exit status 3. The pin name is kept as the
+# router printed it, with its brackets escaped, as odb names it.
 if {$failed} {
-  if {$attempt == 1 && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-    puts "DRT-1231 on $pin, every net is routed again in the second attempt"
+  if {$attempt < $last && [regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
+    set file [open $stopped_file a]
+    puts $file $pin
+    close $file
+    puts "DRT-1231 on $pin, attempt [expr {$attempt + 1}] of $last follows"
     exit 3
   }
   puts "Error: detailed routing failed: $message"
   exit 1
+}
+
+# Count the nets that this route laid again
+set after [wire_signatures $block]
+set relaid 0
+dict for {name signature} $after {
+  if {![dict exists $before $name] || [dict get $before $name] eq "none" || [dict get $before $name] ne $signature} {
+    incr relaid
+  }
 }
 
 # Count the routing violations, unrouted nets and antenna violations
@@ -66,11 +130,19 @@ puts "Routing violations $violations, antenna violations on $antenna_nets nets"
 
 set routing [open $build/5_2_eco_routing.txt w]
 puts $routing "Routing"
-if {$attempt == 1} {
-  puts $routing "  Detailed routing of the changed nets and the nets beside them, in one attempt"
+if {$attempt == $last} {
+  puts $routing "  Detailed routing of every net from its guide, in attempt $attempt of $last after DRT-1231 on:"
+} elseif {$attempt == 1} {
+  puts $routing "  Incremental detailed routing of the changed nets and the nets beside them, in the first attempt"
 } else {
-  puts $routing "  Detailed routing of every net from its guide, in a second attempt after DRT-1231 (see eco_route_1.log)"
+  puts $routing "  Incremental detailed routing in attempt $attempt of $last, with the nets of the instances where"
+  puts $routing "  the earlier attempts stopped on DRT-1231 cleared too:"
 }
+foreach pin $stopped {
+  puts $routing "    $pin"
+}
+puts $routing "  Nets laid again by this route (no wire before it, or a wire of other entries, shapes or"
+puts $routing "  bounding box after it): $relaid of [dict size $after] signal and clock nets"
 puts $routing "  Routing violations: $violations"
 puts $routing "  Unrouted nets: [expr {$routed ? "none" : "some, see eco_route_$attempt.log"}]"
 puts $routing "  Nets with antenna violations: $antenna_nets"

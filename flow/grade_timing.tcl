@@ -36,6 +36,17 @@ foreach sdc [dict get {func {constraints/func.sdc} func_1g {constraints/func_1g.
 
 # Parasitics
 if {[info exists ::env(GRADE_SPEF)] && $::env(GRADE_SPEF) ne ""} {
+  # Rename nets that share an instance's name, as the extraction did
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+      set new_name ${name}_net
+      while {[$block findNet $new_name] ne "NULL"} {
+        append new_name _
+      }
+      $net rename $new_name
+    }
+  }
   read_spef $::env(GRADE_SPEF)
   set parasitics "extracted ($::env(GRADE_SPEF))"
 } else {

@@ -1,0 +1,50 @@
+r25: the clock tree for the faster grade, and the routed layout at 1.0 GHz
+========================================================================
+
+r25 runs the flow from r24's placement (the placement is unchanged, so the
+stages before the tree were not run again) with three changes to the tree,
+each found on the clock path of the latest sink, and the ECO's new routing
+attempts.
+
+The tree
+--------
+
+Three trees were built from r24's placement, and each was read with
+placement estimates (clock wires on M5) before the next change. Only the
+third went on to repair and routing.
+
+#. The last tree nets are split into clusters of at most 12 loads, and a
+   clock gate now counts as two, since its clock pin takes 2.2 fF at SS,
+   twice a cluster buffer's. The latest sink rose to 346 ps: the later move
+   of outlying drivers, which allowed up to 14 pins on a net, put 12 gates
+   back on one net over the prediction loop of slice 0.
+#. The move of outlying drivers now keeps every net at 12 loads or fewer,
+   gates counted twice. The latest sink fell to 338.2 ps, behind
+   clkbuf_7_44__f_clk_core_root, and 32 sinks stood over 335 ps. The
+   prediction loop's gates were ICGx5, the largest of the ladder, with 17 or
+   18 flops each, where a free flop's cluster buffer can grow to BUFx16f.
+#. Each clock gate clone now drives at most 12 flops (24 before); free flops
+   stay 24 to a cluster buffer. The clones rose from 955 to 1,646, and the
+   latest flop fell to 333 ps with no sink over 335 ps.
+
+Two other changes were tried on the second tree and dropped: BUFx24 in
+place of BUFx16f on the 24 tree nets of more than 8 loads changed nothing
+(339.3 ps; the slow stage, 64 ps from clkbuf_5_11_0 to the last buffers, is
+wire on a net spread over the region), and a tree of BUFx24 alone raised the
+median driver arrival from 289 to 315 ps.
+
+The third tree after repair, from the project's check on 4_cts.odb::
+
+   clk_core  16710  265.8  332.6  66.8 pass   latest slice[1].decoder.lines.first_line.u_macro/clk
+   clk_px      147  123.1  168.8  45.7 pass
+   clk_link   1066  126.0  146.5  20.5 pass
+   clk_ring     96   79.5   88.5   9.0 pass
+
+Release 1.0's tree read 330.8 ps at the same stage and 341.7 ps routed
+(r18), so the routed insertion of r25 is expected near 343 ps, over the plan
+of about 335 ps.
+
+From cts.log, at 1,000 ps::
+
+   slow max clk_core  WNS  111.6 ps    fast min clk_core  WNS  -5.6 ps (11 endpoints)
+   Cells after tree and repair: 68852, SLVT 13924 (20.2%)

@@ -132,12 +132,15 @@ The project needs these installed tools, and uses each where it lies:
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
 | `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement (8 threads), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
-| `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes; its report is `build/vdcm_decoder/eco_report.txt` |
+| `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes incrementally, clearing the nets of any instance where the router stops on DRT-1231 and routing every net again only in the last of `ECO_ROUTE_ATTEMPTS` (5); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/eco_report.txt` |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
 | `make views` | the hand-off views from the final database into `build/vdcm_decoder/views/`, each read back by its own tool |
 | `make views-fault` | each read-back of the views on a damaged copy, where it must fail |
+| `make check-dropin` | the drop-in check: the abstract's outline, pin shapes and M7 obstructions and the pin order table of the views against release 1.0's copies in `tests/dropin/` |
+| `make dropin-reference DROPIN_RELEASE_VIEWS=...` | writes those copies from the views of a release 1.0 build (how `tests/dropin/` was made) |
+| `GRADE_DB=... MODE=func_1g openroad -exit flow/grade_timing.tcl` | setup misses of a database by path class (prediction loop, line buffer reads, balance FIFO reads, bitstream pointer advance, clock gating checks, crossing bounds, the rest by unit), with the stages of each class's worst path; `GRADE_SPEF`, `GRADE_SLACK_PS`, `GRADE_IDEAL_CLOCKS=1` before the tree |
 | `make bench` | the top-level testbench runs of `design.json` |
 | `make checks` | the project's checks of clock trees, lanes, SLVT share and routed layers on the final database |
 | `make check-lanes` | the lane margin report at SS and FF, one corner a session, in `build/checks/lane_margins.rpt` |
