@@ -3,7 +3,7 @@
 
 Usage:
   dropin.py describe LEF > FILE
-      Writes the outline, every pin shape (name, direction, use, layer and rectangle) and the M7
+      Writes the class, foreign cell, origin and size, every pin shape (name, direction, use, layer and rectangle) and the M7
       obstructions of the abstract, one item a line, sorted. The M7 obstructions leave the reserved
       stripes open, so they carry the M7 reservation.
   dropin.py compare REFERENCE_LEF_TXT REFERENCE_PINS_CSV LEF PINS_CSV
@@ -42,8 +42,10 @@ def describe(lef_text, path):
     macro = macros[0]
     block = lef_text.split(f"MACRO {macro}\n", 1)[1]
     block = block.split(f"\nEND {macro}", 1)[0]
-    for key in ("CLASS", "ORIGIN", "SIZE"):
+    for key in ("CLASS", "FOREIGN", "ORIGIN", "SIZE"):
         found = re.findall(rf"^  {key} (.+?) ;$", block, re.M)
+        if key == "ORIGIN" and not found:
+            found = ["0 0"]  # LEF's default origin
         if len(found) != 1:
             fail(f"{path}: macro {macro} has {len(found)} {key} statements")
         items.append(f"macro {macro} {key.lower()} {' '.join(found[0].split())}")

@@ -14,7 +14,11 @@ Where the time is missing
 flow/grade_timing.tcl timed release 1.0's routed database (5_route.odb, the
 layout before its ECO, with the ECO's own extraction) in mode ``func_1g`` at
 SS, one corner in the session, and sorted the setup endpoints by class
-(build/vdcm_decoder/5_route.odb of the clone, report excerpt)::
+(report excerpt). The final database was not timed: the clone's ECO was in
+its full reroute, the cause of which is below, when r25 needed the machine,
+and it was stopped there. At 1,176 ps the routed database read 119.0 ps of
+setup and the final one 110.2 ps (r19, r20), so the final layout misses
+1,000 ps by about 9 ps more than these figures::
 
    class                                        endpoints     worst ps
    other: slice[*].decoder.recon                       40        -57.0
@@ -81,3 +85,19 @@ r25 on) clears the nets of the stopping pin's instance too and routes
 again incrementally, in up to three more attempts, before the fifth routes
 every net. Gate clones of at most 12 flops (r25) also leave fewer clock gates for
 the ECO to size.
+
+The drop-in reference
+---------------------
+
+tests/dropin/ holds release 1.0's abstract outline, pin shapes and M7
+obstructions and its pin order table, written by ``make dropin-reference``
+from views that release 1.0's flow/views_physical.tcl (commit eed0b28) made
+from this run's routed database. The floorplan and power grid set every
+pin, supply strap and reserved stripe, and no later stage moves them. On
+those views ``make check-dropin`` passed, and on a copy with rst_link_n
+moved by 0.096 um (tests/faults/move_pin.py) it failed on both files::
+
+   DROPIN PASS: outline, 257 pins with 303 shapes, 89 M7 obstructions around the reserved stripes and 303 rows of the pin order equal release 1.0's
+   DROPIN FAIL: the abstract's outline, pins and M7 obstructions (...) differs from release 1.0's (2 lines):
+     -pin rst_link_n input signal M4 0.0000 64.3200 0.2400 64.3440
+     +pin rst_link_n input signal M4 0.0000 64.4160 0.2400 64.4400
