@@ -388,6 +388,51 @@ clk_px edge at the clk_px pin at SS, and 192.8 to 199.3 ps after it at FF
 each tx_clk passes after its inverter, which centres the lane window.
 
 
+Speed grades
+============
+
+One layout serves two speed grades of clk_core, with the same outline, pins,
+supply pins and M7 reservation (the drop-in check, ``make check-dropin``,
+compares them with release 1.0's):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 62
+
+   * - Grade
+     - Mode
+     - clk_core
+     - Hand-off files of the grade
+   * - 850 MHz
+     - ``func``
+     - 1.176 ns
+     - vdcm_decoder_SS.lib and vdcm_decoder_FF.lib;
+       vdcm_decoder_func_SS.sdc, _TT.sdc and _FF.sdc
+   * - 1.0 GHz
+     - ``func_1g``
+     - 1.000 ns
+     - vdcm_decoder_func_1g_SS.lib and vdcm_decoder_func_1g_FF.lib;
+       vdcm_decoder_func_1g_SS.sdc, _TT.sdc and _FF.sdc
+
+Both grades share the GDS, the LEF abstract, the netlists, the SPEF, the pin
+order and the ``shift`` constraints. Only clk_core's period differs between
+the two modes, with every bound that counts it: the crossing bounds, the
+reset and test pins and the scan ports of the chains on clk_core. Every
+other clock, each port budget, the lane window and the clock targets are the
+same. Choose the grade's Liberty and SDC by the clk_core frequency that the
+chip runs.
+
+Release 1.0 (runs r20 and r22) is signed off in ``func`` only. Release 1.1 is
+implemented against ``func_1g``: r23 timed release 1.0's routed layout at
+1,000 ps and found 168 setup misses of up to 57 ps, all on long chains of
+LVT cells (runs/r23_release_1_0_at_1g.rst), and r25 closes them by the SLVT
+rule and repair at the new period, with a clock tree rebuilt for the
+prediction loop's gates (runs/r25_tree_1g.rst). The figures of the other
+sections are still those of release 1.0's layout, r20: release 1.1 is not
+signed off yet, and its figures come into these notes with its sign-off
+(runs/index.rst gives the state of r25).
+
+
 Port budgets
 ============
 

@@ -8,9 +8,10 @@ set_thread_count $::env(DETAIL_ROUTE_THREADS)
 read_db $build/5_2_eco_placed.odb
 set block [ord::get_db_block]
 
-# A signature of each net's wire: its entries, shapes and bounding box
+# A signature of each net's wire: its number of entries and of shapes
 # The nets whose signature differs after routing, or that had no wire
-# before it, are the nets that the ECO route laid again.
+# before it, are the nets that the ECO route laid again. A net relaid to the
+# same count of entries and shapes is missed, so the count is a lower bound.
 proc wire_signatures {block} {
   set signatures [dict create]
   foreach net [$block getNets] {
@@ -21,8 +22,7 @@ proc wire_signatures {block} {
     if {$wire eq "NULL"} {
       dict set signatures [$net getName] none
     } else {
-      set box [$wire getBBox]
-      dict set signatures [$net getName] [list [$wire length] [$wire count] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      dict set signatures [$net getName] [list [$wire length] [$wire count]]
     }
   }
   return $signatures
@@ -141,8 +141,8 @@ if {$attempt == $last} {
 foreach pin $stopped {
   puts $routing "    $pin"
 }
-puts $routing "  Nets laid again by this route (no wire before it, or a wire of other entries, shapes or"
-puts $routing "  bounding box after it): $relaid of [dict size $after] signal and clock nets"
+puts $routing "  Nets laid again by this route (no wire before it, or a wire of another count of entries or"
+puts $routing "  shapes after it, a lower bound): $relaid of [dict size $after] signal and clock nets"
 puts $routing "  Routing violations: $violations"
 puts $routing "  Unrouted nets: [expr {$routed ? "none" : "some, see eco_route_$attempt.log"}]"
 puts $routing "  Nets with antenna violations: $antenna_nets"

@@ -234,3 +234,30 @@ Table
      - 0
      - 0 router violations; deck passes
      - 67,851 placed cells; 2,769 hold buffers; SLVT 8.50%
+   * - r23
+     - eed0b28
+     - release 1.0's flow rebuilt in a clone and its routed layout timed at 1,000 ps in ``func_1g`` (WNS at 1,000 ps); the ECO's DRT-1231 stop read on its database
+     - -57.0 (168 endpoints)
+     - n/a
+     - n/a
+     - 0
+     - final database not timed (its reroute stopped)
+     - 341.7 ps routed clk_core insertion, as r18
+   * - r24
+     - a64b3fe
+     - the flow against ``func_1g`` to global routing (WNS at 1,000 ps); stopped for clk_core skew of 82.3 ps at the tree
+     - +64.6 (global route)
+     - 0.0
+     - +6.9 (global route)
+     - 0
+     - not routed
+     - SLVT 19.2% after the tree
+   * - r25
+     - f0437e8
+     - r24's placement with the tree changes and the new ECO route (WNS at 1,000 ps); routed, in its ECO at this commit
+     - +78.4 (global route)
+     - 0.0
+     - +8.0 (global route)
+     - 0
+     - 0 router violations before the ECO
+     - SLVT 20.2% after the tree; 346.8 ps routed clk_core insertion before the ECO

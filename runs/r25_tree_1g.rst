@@ -48,3 +48,29 @@ From cts.log, at 1,000 ps::
 
    slow max clk_core  WNS  111.6 ps    fast min clk_core  WNS  -5.6 ps (11 endpoints)
    Cells after tree and repair: 68852, SLVT 13924 (20.2%)
+
+Global and detailed routing
+---------------------------
+
+From global_route.log and detail_route.log, at 1,000 ps::
+
+   slow max clk_core  WNS  78.4 ps    fast min clk_core  WNS  8.0 ps
+   SLVT rule: 1287 cells with setup slack below 235 ps swapped to SLVT
+   overflow 0, 679,176 um of wire in the global route
+   clk_core setup WNS after global routing 78.4 ps, limit -20.0 ps
+   detailed routing: 27115, 3767, 2487, 50, 4, 4, 0 violations
+
+The clock tree of the routed layout before the ECO, timed by
+late_sinks-style reading of 5_route.odb with the ECO's extraction (nets
+renamed as the extraction names them; the project's check gave 287.1 ps on
+this database, because on a database before the finish stage its own
+extraction and the database disagree on the names of nets that share an
+instance's name, such as clk_core_root, and those nets went unannotated; on
+the final database, whose nets the finish stage renames, it agrees)::
+
+   latest clk_core sink 346.8 ps  (slice[0].decoder.recon.sum[0][8]_reg, behind sum_gate.icg)
+   sinks over 335 ps: 641, over 340 ps: 107
+
+So routing added 14 ps to the tree stage's 332.6 ps, against 11 ps in
+release 1.0, and the plan of about 335 ps routed was not met: the routed
+insertion is 3.2 ps under the limit before the ECO.

@@ -5,6 +5,10 @@ patience = 4
 # database to judge; a partial run can name an earlier stage, e.g. -D stage=3_place
 [vars]
 stage = "6_final"
+# the mode and workload whose power is judged: func_1g by default; the 850 MHz grade's with
+# -D power_mode=func -D power_workload=test=workload
+power_mode = "func_1g"
+power_workload = "test=workload +period_ns=1.0"
 
 [files]
 synth = "build/vdcm_decoder/synth.v"
@@ -222,8 +226,8 @@ reason = "In shift, test_mode is 1 and each reset_sync passes its raw reset requ
 # the mode's 1,000 ps: the bench reads the first +period_ns, so this one stands ahead of the 1.176 ns that
 # the sign-off appends.
 [power]
-mode = "func_1g"
-workload = "test=workload +period_ns=1.0"
+mode = "$power_mode"
+workload = "$power_workload"
 
 # deliberate faults for the project's own checks
 [[fault]]

@@ -4,8 +4,9 @@ vdcm_decoder is the display stream decoder of a 4K 240 Hz monitor timing
 controller. It takes a compressed picture from the link receiver on a 64-bit
 valid/ready port, decodes it as two slices of 1,920 pixels with four substream
 decoders per slice, and sends 30-bit RGB pixels to the TX PHY on four lanes
-with forwarded clocks. It is one flat ASAP7 block with its core at 850 MHz,
-about 68,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
+with forwarded clocks. It is one flat ASAP7 block with its core at 850 MHz
+(release 1.0; a 1.0 GHz grade on the same layout is under way as release
+1.1), about 68,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
 to layout by the project's own Yosys and OpenROAD scripts under make. The
 coding follows the structure of VESA VDC-M, but the decoder is not claimed to
 conform to VDC-M: the *vdcm_decoder specification* (doc/specification.rst)
@@ -21,22 +22,35 @@ the scan pins south.
 
 ## Status
 
-**Release 1.0** is the layout of run r22: `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone with an empty build folder, which ran
-every stage from synthesis to GDS from committed files in 2 h 30 min and
-rebuilt r20's layout exactly (the same routed database, DEF and netlist, and
-GDS of the same geometry). The sign-off of that run, at commit 8b38dee, gave
-**SIGNOFF PASS** in `func` and `shift` at SS, TT and FF (29 checks passed),
-and the project's checks passed on the same layout: skew and insertion delay
-per domain and gated branch, lane margins and forwarded clock spread at SS and
-FF, SLVT share, routed layers and the M7 reservation, floorplan and scan, the
-scan shift simulation and the four-state reset simulation. `signoff run
-signoff/vdcm_decoder.toml --release` on the same build folder gave SIGNOFF
-PASS with 30 checks passed, and `make views` built and read back every view
-there (runs/r22_clean_checkout.rst). The sign-off ran twice on that build
-folder, because from the clone's first folder it found no locked limits to
-compare; the second run, in a folder where it did, rebuilt no stage and passed
-the lock check too. The block is signed off.
+**Release 1.0** (850 MHz, mode `func`) is the layout of run r22, release
+commit eed0b28: `make signoff SIGNOFF_ARGS=--record` in a fresh clone with an
+empty build folder, which ran every stage from synthesis to GDS from
+committed files in 2 h 30 min and rebuilt r20's layout exactly (the same
+routed database, DEF and netlist, and GDS of the same geometry). The
+sign-off of that run, at commit 8b38dee, gave **SIGNOFF PASS** in `func` and
+`shift` at SS, TT and FF (29 checks passed), and the project's checks passed
+on the same layout; `signoff run signoff/vdcm_decoder.toml --release` gave
+SIGNOFF PASS with 30 checks, and `make views` built and read back every view
+(runs/r22_clean_checkout.rst). Release 1.0 stays buildable: check out
+eed0b28 and run `make signoff`.
+
+**Release 1.1**, a 1.0 GHz speed grade of clk_core (mode `func_1g`) on the
+same outline, pins, supply pins and M7 reservation, signed off beside the
+850 MHz grade, is under way and not signed off. The flow now implements
+against `func_1g` from the floorplan on. Release 1.0's layout misses
+1,000 ps by 57 ps on 168 endpoints, all long chains of LVT cells (r23);
+with the SLVT rule and repair at the new period the flow met 1,000 ps by
+78.4 ps at global routing (r25, 20.2% SLVT after the tree). The clock tree
+was rebuilt for the prediction loop's clock gates (r24, r25), and the ECO
+now routes its changes incrementally and clears the nets of a stopping
+pin's instance on DRT-1231 instead of rerouting every net (r23 found the
+stop beside a clock net that the ECO had cleared). r25's routed layout was
+in its ECO when this was written; its figures and the state of release 1.1
+are in runs/index.rst and signoff/pending. Open for release 1.1: the
+sign-off of r25 in `func`, `func_1g` and `shift`, the project's checks on
+it, clk_core's insertion delay (346.8 ps routed before the ECO against the
+plan of about 335 ps, with the limit at 350 ps), the release run, the views
+of both grades, and the rebuild from a clean checkout.
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
@@ -103,10 +117,11 @@ built and read back on the layout of r22, in its clean checkout.
 |---|---|
 | GDS, the macros referenced as the kit provides them | vdcm_decoder.gds |
 | LEF abstract, with the reserved M7 tracks open and the M8 and M9 supply pins | vdcm_decoder.lef |
-| Liberty timing model, func mode, at SS and at FF | vdcm_decoder_SS.lib, vdcm_decoder_FF.lib |
+| Liberty timing model, func mode (850 MHz grade), at SS and at FF | vdcm_decoder_SS.lib, vdcm_decoder_FF.lib |
+| Liberty timing model, func_1g mode (1.0 GHz grade), at SS and at FF; from release 1.1 | vdcm_decoder_func_1g_SS.lib, vdcm_decoder_func_1g_FF.lib |
 | Verilog netlist, without and with physical-only cells | vdcm_decoder.v, vdcm_decoder_physical.v |
 | SPEF, one extraction for every corner | vdcm_decoder.spef |
-| Standalone SDC for func and shift at SS, TT and FF | vdcm_decoder_MODE_CORNER.sdc |
+| Standalone SDC for func and shift at SS, TT and FF, and for func_1g from release 1.1 | vdcm_decoder_MODE_CORNER.sdc |
 | Pin order: side, layer, position and order of every pin | vdcm_decoder_pins.csv |
 
 ## Tools
