@@ -72,7 +72,8 @@ The clone's ECO stopped on DRT-1231 at the same pin as r19, r20 and r22::
 
 in the first iteration of detailed routing, after pin access had completed.
 Reading the ECO's placed database against the routed one
-(5_2_eco_placed.odb against 5_route.odb): the flop, its orientation and
+(5_2_eco_placed.odb against 5_route.odb, runs/tools/neighbors.tcl with a
+2 um margin): the flop, its orientation and
 every instance within 2 um of it, fill and decap cells included, are the
 same; its data net (write_data[9]) kept its wire and its driver. What
 changed is its clock: the ECO sized its clock gate

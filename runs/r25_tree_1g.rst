@@ -10,7 +10,8 @@ The tree
 --------
 
 Three trees were built from r24's placement, and each was read with
-placement estimates (clock wires on M5) before the next change. Only the
+placement estimates (clock wires on M5) by runs/tools/late_sinks.tcl and
+runs/tools/clock_path.tcl before the next change. Only the
 third went on to repair and routing.
 
 #. The last tree nets are split into clusters of at most 12 loads, and a
@@ -61,7 +62,7 @@ From global_route.log and detail_route.log, at 1,000 ps::
    detailed routing: 27115, 3767, 2487, 50, 4, 4, 0 violations
 
 The clock tree of the routed layout before the ECO, timed by
-late_sinks-style reading of 5_route.odb with the ECO's extraction (nets
+runs/tools/late_sinks.tcl on 5_route.odb with the ECO's extraction (nets
 renamed as the extraction names them; the project's check gave 287.1 ps on
 this database, because on a database before the finish stage its own
 extraction and the database disagree on the names of nets that share an
