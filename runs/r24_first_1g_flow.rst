@@ -50,8 +50,9 @@ wires on M5) failed skew::
 
 Release 1.0's tree, rebuilt in r23, read 265.6 to 330.8 ps (65.2 ps) on
 the same check. Every one of the 400 latest sinks of r24 sits under one of
-seven last tree nets over the prediction loop's registers of slice 0, and
-the clock path to the latest shows where the time goes::
+seven last tree nets over the prediction loop's registers of slice 0
+(runs/tools/late_sinks.tcl), and the clock path to the latest
+(runs/tools/clock_path.tcl) shows where the time goes::
 
    342.4  current[404]_reg/CLK                   SDFHx1      (18.0, 121.2)
    299.0  current_slots[0].gate.icg/CLK          ICGx5       (24.7, 121.5)
