@@ -75,3 +75,31 @@ the final database, whose nets the finish stage renames, it agrees)::
 So routing added 14 ps to the tree stage's 332.6 ps, against 11 ps in
 release 1.0, and the plan of about 335 ps routed was not met: the routed
 insertion is 3.2 ps under the limit before the ECO.
+
+ECO
+---
+
+From eco_summary.txt (every slack at 1,000 ps, flow/eco.tcl's session with
+extracted parasitics on unchanged nets)::
+
+   routed layout          setup SS    89.1 ps (0)  hold FF   -20.4 ps (65)  hold SS     6.2 ps (0)  slew 64
+   hold repair            setup SS    73.3 ps (0)  hold FF    12.0 ps (0)  hold SS    20.9 ps (0)  slew 0
+   Cells added: 1257 (1,232 HB4xp67 hold buffers), resized: 24 (ICGx1 to ICGx2 for clock slew at TT)
+   Nets left without wires for detailed routing: 2572
+
+Clock slew at TT asked for 24 clock gates to be sized up, against 84 in
+release 1.0's ECO: the gate clones of 12 flops drive less. The route of the
+changes stopped on no pin: the first, incremental attempt routed them clean
+in six iterations (3347, 187, 127, 8, ..., 0 violations), and laid again
+3,201 of 71,608 signal and clock nets (flow/eco_route.tcl's count, a lower
+bound), the 2,572 without wires and 629 beside them, where release 1.0's
+ECO laid every net again. Extracted and timed one corner a session after
+the route::
+
+   SS max clk_core  WNS     73.6 ps        FF min clk_core  WNS      7.9 ps
+   SS min clk_core  WNS     21.5 ps        SS max tx_clk1   WNS    168.1 ps
+
+Hold at FF came out of routing 4.1 ps under the 12.0 ps that repair saw,
+where r20's full reroute lost 8.4 ps: the nets that repair timed with
+placement estimates, the new buffers' own, get their routed parasitics,
+and the 629 neighbours that the router moved change a little.
