@@ -253,11 +253,11 @@ Table
      - not routed
      - SLVT 19.2% after the tree
    * - r25
-     - f0437e8
-     - r24's placement with the tree changes and the new ECO route (WNS at 1,000 ps); routed, in its ECO at this commit
-     - +78.4 (global route)
+     - 6fbffd3
+     - r24's placement with the tree changes and the new ECO route, routed and signed off in func, func_1g and shift (WNS at 1,000 ps); SIGNOFF FAIL on lock (the func_1g lane entries) and routing (112 spacing markers at clock trunks), and clk_core insertion 350.4 ps (check)
+     - +73.6
      - 0.0
-     - +8.0 (global route)
+     - +7.9
      - 0
-     - 0 router violations before the ECO
-     - SLVT 20.2% after the tree; 346.8 ps routed clk_core insertion before the ECO
+     - 112 spacing markers (sign-off); 0 by the router
+     - 70,227 placed cells; 1,232 hold buffers in the ECO; SLVT 21.66%

@@ -1,6 +1,11 @@
 r25: the clock tree for the faster grade, and the routed layout at 1.0 GHz
 ========================================================================
 
+.. image:: r25_route.png
+
+The routed block after the ECO (M3 to M7 without the supply mesh), in the
+outline and pins of release 1.0.
+
 r25 runs the flow from r24's placement (the placement is unchanged, so the
 stages before the tree were not run again) with three changes to the tree,
 each found on the clock path of the latest sink, and the ECO's new routing
@@ -103,3 +108,73 @@ Hold at FF came out of routing 4.1 ps under the 12.0 ps that repair saw,
 where r20's full reroute lost 8.4 ps: the nets that repair timed with
 placement estimates, the new buffers' own, get their routed parasitics,
 and the 629 neighbours that the router moved change a little.
+
+Sign-off
+--------
+
+``signoff run signoff/vdcm_decoder.toml --record`` on r25's final database
+(the project's checks ran beside it, by ``make -k checks check-floorplan
+scan_shift xcheck check-dropin``, rather than after it as ``make signoff``
+runs them, to save the time)::
+
+   PASS  slack        63 of 63 items passed
+   PASS  clocks       42 of 42 items passed
+   PASS  power        6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  lock         3 of 4 items passed
+           fail against: 1 files that are not locked set timing.port.against, which moves the locked budgets: signoff/vdcm_decoder.toml
+   FAIL  routing      5 of 9 items passed
+           fail rules/Metal_Spacing/M5: 108 ..., Metal_Spacing/M6: 2, Corner_Spacing/M5: 1, Lef58SpacingEndOfLine/M5: 1
+   SIGNOFF FAIL vdcm_decoder (not signed off): 27 passed; failed: lock, routing; not applicable: frozen, antenna, rebuilt, levels, record
+
+Timing passes in ``func``, ``func_1g`` and ``shift`` at SS, TT and FF
+(report.json)::
+
+   setup  func_1g  SS  +73.6 ps   TT +170.1 ps   FF +170.5 ps
+   setup  func     SS +168.1 ps (a lane port; clk_core +249.6 ps in final_timing)
+   setup  shift    SS +384.1 ps
+   hold   every mode  SS +21.4 ps   TT +16.5 ps   FF +7.9 ps
+   clock slew at TT 54.1 ps, clk_core skew 67.1 ps (sign-off's figure)
+   power on the workload in func_1g at 1.0 ns, TT: 104.67 mW (77.38 mW in the macros,
+     14.82 mW clock, 1.34 mW leakage); static IR drop 1.60%
+   70,227 placed cells, 544,948 um of wire
+
+The two failures:
+
+* lock: the ``func_1g`` entries of tx_data* and tx_valid* set
+  ``against = "pin"``, as the specification's lane window and the locked
+  ``func`` entries have it, and the lock lets no unlocked file set it. The
+  item stands in signoff/pending.
+* routing: 112 spacing markers of the sign-off's own router check, every
+  one between a clk_core trunk net (clknet_8_*, routed wide on M5 and M6)
+  and a neighbour, where the ECO's router had counted 0. Release 1.0's
+  trunks, relaid with every net in its ECO, had none. It is not yet read
+  whether the route stage or the ECO's incremental route left them: the
+  next step is the same check on 5_route.odb.
+
+The project's checks on the same layout::
+
+   clock_tree   clk_core 277.7 to 350.4 ps, skew 72.7 ps: FAIL insertion (limit 350 ps),
+                latest slice[0].decoder.lines.first_line.u_macro/clk; clk_px 133.4 to 173.2,
+                clk_link 120.2 to 135.2, clk_ring 73.8 to 82.3 ps
+   lanes        SS setup 168.1 to 185.4 ps, hold 121.4 to 123.7 ps; FF setup 170.5 to 177.1 ps,
+                hold 150.8 to 152.7 ps; tx_clk spread 5.6 ps at SS, 6.0 ps at FF: PASS
+   slvt_share   21.66% of cells: PASS
+   routing_layers, check_floorplan, scan_shift (8 chains), xcheck: PASS
+   check-dropin DROPIN PASS: outline, 257 pins with 303 shapes, 89 M7 obstructions and 303 rows
+                of the pin order equal release 1.0's
+
+clk_core's insertion delay is 0.4 ps over its limit: 346.8 ps after routing
+and 350.4 ps after the ECO, its latest sink now the clock pin of a line
+buffer macro of slice 0 behind its clock buffer. r25 is therefore not
+signed off. What it settles: 1,000 ps is met with 73.6 ps to spare at SS
+in the same outline and pins, by the SLVT rule (21.66% of cells) and repair
+alone, with no RTL change, and the ECO no longer reroutes every net.
+
+Not yet done for release 1.1: the routing markers, the insertion delay of
+the macro branch (the tree stage's macro clock buffers are balanced to the
+median with BUFx12f to BUFx24, and the ECO's 24 resized clock gates and
+their relaid trunk nets added 3.6 ps), the views of both grades, the
+release run, the power of the 850 MHz grade on this layout, and the rebuild
+from a clean checkout.

@@ -36,21 +36,27 @@ eed0b28 and run `make signoff`.
 
 **Release 1.1**, a 1.0 GHz speed grade of clk_core (mode `func_1g`) on the
 same outline, pins, supply pins and M7 reservation, signed off beside the
-850 MHz grade, is under way and not signed off. The flow now implements
+850 MHz grade, is under way and **not signed off**. The flow now implements
 against `func_1g` from the floorplan on. Release 1.0's layout misses
-1,000 ps by 57 ps on 168 endpoints, all long chains of LVT cells (r23);
-with the SLVT rule and repair at the new period the flow met 1,000 ps by
-78.4 ps at global routing (r25, 20.2% SLVT after the tree). The clock tree
-was rebuilt for the prediction loop's clock gates (r24, r25), and the ECO
-now routes its changes incrementally and clears the nets of a stopping
-pin's instance on DRT-1231 instead of rerouting every net (r23 found the
-stop beside a clock net that the ECO had cleared). r25's routed layout was
-in its ECO when this was written; its figures and the state of release 1.1
-are in runs/index.rst and signoff/pending. Open for release 1.1: the
-sign-off of r25 in `func`, `func_1g` and `shift`, the project's checks on
-it, clk_core's insertion delay (346.8 ps routed before the ECO against the
-plan of about 335 ps, with the limit at 350 ps), the release run, the views
-of both grades, and the rebuild from a clean checkout.
+1,000 ps by 57 ps on 168 endpoints, all long chains of LVT cells (r23). Run
+r25 (runs/r25_tree_1g.rst), with the SLVT rule and repair at the new
+period, a clock tree rebuilt for the prediction loop's clock gates and the
+ECO's changes routed incrementally, meets timing in `func`, `func_1g` and
+`shift` at SS, TT and FF: setup +73.6 ps at SS at 1,000 ps (+249.6 ps on
+clk_core at 1,176 ps), hold +7.9 ps at FF, 21.66% SLVT, and its views pass
+the drop-in check against release 1.0. Its sign-off gave SIGNOFF FAIL on two
+items, and one project check failed (signoff/pending):
+
+- lock: the `func_1g` lane entries set `against = "pin"`, which the lock
+  lets no unlocked file set; the locked limits carry `func` and `shift`
+  only, so this item stays open until they carry `func_1g` too;
+- routing: 112 spacing markers between wide clk_core trunk nets and their
+  neighbours, which the router did not count; their cause is not yet read;
+- clk_core insertion delay 350.4 ps against 350 ps (project check).
+
+Also open for release 1.1: the views of both grades on a signed-off layout,
+the release run, the workload power of the 850 MHz grade on the new layout,
+and the rebuild from a clean checkout.
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
