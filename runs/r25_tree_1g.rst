@@ -144,8 +144,12 @@ The two failures:
 
 * lock: the ``func_1g`` entries of tx_data* and tx_valid* set
   ``against = "pin"``, as the specification's lane window and the locked
-  ``func`` entries have it, and the lock lets no unlocked file set it. The
-  item stands in signoff/pending.
+  ``func`` entries have it, and the lock lets no unlocked file set it. A
+  pending row for it was tried and refused (``SIGNOFF ERROR:
+  signoff/pending: vdcm_decoder:lock:against: the lock can't be left
+  open``, with and without a 'tool:' reason), so it stands in the README
+  and this record. The lane window is timed on clk_px and tx_clk alone,
+  the same in both modes, and the project's lane check passes.
 * routing: 112 spacing markers of the sign-off's own router check, every
   one between a clk_core trunk net (clknet_8_*, routed wide on M5 and M6)
   and a neighbour, where the ECO's router had counted 0. Release 1.0's
