@@ -432,6 +432,14 @@ sections are still those of release 1.0's layout, r20: release 1.1 is not
 signed off yet, and its figures come into these notes with its sign-off
 (runs/index.rst gives the state of r25).
 
+What the faster grade costs, read on r25 against release 1.0's r20: SLVT
+cells rise from 8.50% to 21.66% of the cells; the workload's power at TT
+is 104.67 mW in ``func_1g`` at 1.0 ns, of which 1.34 mW is leakage, against
+92.55 mW in ``func`` at 1.176 ns for release 1.0 (the 850 MHz grade's power
+on the new layout is not measured yet); hold buffers number 3,609 against
+2,769; placed cells 70,227 against 67,851. Insertion delay of clk_core is
+350.4 ps on r25, over the 350 ps limit, and is still to be brought down.
+
 
 Port budgets
 ============

@@ -118,6 +118,30 @@ the first routed layout, is given for comparison. SS is 0.63 V and 100 C.
 | Scan shift and reset simulations | pass | pass | pass on all eight chains; four-state reset pass (check) |
 | CI time | 20 minutes | 29 minutes | 16.7 minutes (1,001 s), CI on commit c1cc426 |
 
+### Release 1.1 candidate, run r25
+
+Figures of r25's sign-off run (not signed off: see Status) and of the
+project's checks on the same layout, for each grade where they differ;
+release 1.0's are in the table above.
+
+| Target | Limit | r25, 850 MHz (`func`) | r25, 1.0 GHz (`func_1g`) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in every mode at SS, TT and FF | timing passes; FAIL on lock and routing | timing passes; FAIL on lock and routing |
+| clk_core setup at SS | 0 ps slack | +249.6 ps on clk_core, +168.1 ps worst (a lane port) | +73.6 ps |
+| Hold, worst corner | 0 ps slack | +7.9 ps at FF, +21.4 ps at SS | +7.9 ps at FF, +21.4 ps at SS |
+| Lane window, SS and FF | +-700 ps at the pins | setup 168.1 to 185.4 ps, hold 121.4 to 123.7 ps at SS; setup 170.5 to 177.1 ps, hold 150.8 to 152.7 ps at FF (check) | the same: the lanes do not depend on clk_core |
+| Forwarded clock spread | 100 ps | 5.6 ps at SS, 6.0 ps at FF (check) | the same |
+| Skew per domain at SS | 80 ps | clk_core 72.7, clk_px 39.8, clk_link 15.0, clk_ring 8.6 ps (check) | the same |
+| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core **350.4 ps, over**, clk_px 173.2 ps (check) | the same |
+| Clock slew at TT | 60 ps | 54.1 ps | the same |
+| Hold buffers | about 5,000 | 3,609: 2,377 after the tree and global routing, 1,232 in the ECO | the same |
+| SLVT share | 35% of cells | 21.66% (check) | the same |
+| Routing | no violation | 112 spacing markers at clock trunks (sign-off), 0 by the router | the same |
+| Static IR drop | 2.5% per rail | judged in `func_1g` | 1.60% |
+| Power on the workload at TT | none set | not yet run | 104.67 mW at 1.0 ns, 77.38 mW of it in the macros, 1.34 mW leakage |
+| Drop-in | release 1.0's outline, pins and M7 reservation | DROPIN PASS (check) | the same layout |
+| Cells | 1.5 x 100,000 | 63,885 synthesized, 70,227 placed | the same |
+
 ## Hand-off views
 
 `make views` writes them from the final database into
