@@ -61,7 +61,10 @@ items, and one project check failed (signoff/pending, but for the lock):
 
 Also open for release 1.1: the views of both grades on a signed-off layout,
 the release run, the workload power of the 850 MHz grade on the new layout,
-and the rebuild from a clean checkout.
+and the rebuild from a clean checkout. CI (`.ci/run`) of commit 9c0c1d5
+passed from a clean clone with an empty HOME but took 31 minutes, over the
+20-minute target: its placement took 22 minutes against 11 for release
+1.0, not yet read why (signoff/pending).
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
