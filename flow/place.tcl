@@ -4,6 +4,12 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
+# Elapsed time of each step, for the CI's time budget
+set start_seconds [clock seconds]
+proc step_time {step} {
+  puts "time: $step done at [expr {[clock seconds] - $::start_seconds}] s"
+}
+
 # Read the slow corner, the power grid and constraints
 suppress_message STA 1212
 foreach vt {LVT RVT SLVT} {
@@ -93,12 +99,15 @@ foreach net [$block getNets] {
   }
 }
 puts "High-fanout nets split with $split_count buffers"
+step_time "initial placement and net splitting"
 
 # Place globally, timing and routability driven
 global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
+step_time "global placement"
 
 # Stitch the scan chains
 source [file dirname [info script]]/scan_stitch.tcl
+step_time "scan stitching"
 
 # Buffer the inputs
 # Without a buffer, 96 inputs reached flops straight from the pin, and sign-off
@@ -109,6 +118,7 @@ buffer_ports -inputs -buffer_cell BUFx4_ASAP7_75t_L
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design
+step_time "repair_design"
 
 # Remove the cells that stitching freed
 # The resizer keeps the drivers it saw during timing-driven placement, and
@@ -127,11 +137,13 @@ check_placement -verbose
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+step_time "legalization"
 
 # Apply the SLVT rule
 estimate_parasitics -placement
 source [file dirname [info script]]/slvt_rule.tcl
 apply_slvt_rule
+step_time "SLVT rule"
 
 # Report timing at the slow corner
 puts "Timing at SS, placed, ideal clocks"
@@ -195,6 +207,7 @@ foreach inst [$block getInsts] {
   }
 }
 puts "Placed cells (taps and macros excluded): $cells"
+step_time "timing reports"
 
 write_db $build/3_place.odb
 write_def $build/3_place.def

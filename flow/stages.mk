@@ -42,7 +42,7 @@ $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/2_pdn.odb FORCE
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(call openroad_stage,flow/place.tcl,$(BUILD_DIR)/place.log,3600)
-	@grep -E '^(  chain |High-fanout|Unconstrained|wns |tns |  [a-z_0-9]+ +(WNS|no constrained)|Placed cells|Design area)' $(BUILD_DIR)/place.log
+	@grep -E '^(  chain |High-fanout|Unconstrained|wns |tns |  [a-z_0-9]+ +(WNS|no constrained)|Placed cells|Design area|time: )' $(BUILD_DIR)/place.log
 
 place: $(BUILD_DIR)/3_place.odb
 

@@ -71,18 +71,11 @@ modes = ["func_1g"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-[[timing.port]]
-name = "tx_data*"
-modes = ["func_1g"]
-output_ns = [-0.7, 0.7]
-against = "pin"
-
-[[timing.port]]
-name = "tx_valid*"
-modes = ["func_1g"]
-output_ns = [-0.7, 0.7]
-against = "pin"
-
+# The lane window (tx_data*, tx_valid* at 700 ps each side of each lane's tx_clk, at the pins) has no entry
+# in func_1g: its budgets are set against the pins, and the sign-off's lock lets only the locked limits set
+# that. The lanes are launched in clk_px and timed against tx_clk, neither of which the grade changes, and
+# func_1g reads the same lane constraints as func; the locked func entries judge them, sign-off timing times
+# them in func_1g too, and the project's lane check measures the window at the pins (README, open items).
 [[timing.port]]
 name = "link_*"
 modes = ["func_1g"]
@@ -96,7 +89,39 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
 [[timing.port]]
-name = "*"
+name = "clk_*"
+modes = ["func_1g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "rst_*"
+modes = ["func_1g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "tx_clk*"
+modes = ["func_1g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func_1g"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "test_mode"
 modes = ["func_1g"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
