@@ -63,7 +63,7 @@ global_connect
 
 # Route in detail
 # Signals stay on M2 to M7, and M8 and M9 carry the supply mesh only.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
 detailed_route \
   -output_drc $build/5_route_drc.rpt \

@@ -148,7 +148,7 @@ if {$misses == 0} {
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 set_global_routing_layer_adjustment M2-M7 0.10
 est::set_parasitics_src placement
 

@@ -74,11 +74,32 @@ if {$attempt == $last} {
   }
   puts "Attempt $attempt: wires removed from $cleared nets on [llength $stopped] instances where earlier attempts stopped"
 }
+
+# Clear the clock trunks too
+# In run r25 the incremental route laid 3,201 nets again and counted no
+# violation, but the sign-off's router check found 112 spacing markers on M5
+# and M6, each between a wide trunk net (the non-default rule clock_trunk)
+# that the ECO had left in place and a signal net that it had laid again
+# beside it; the routed database before the ECO had none (run r26). The
+# router held the new wires to less than the wide shapes' spacing where it
+# had not laid those shapes itself. Each incremental attempt therefore clears
+# every net on that rule as well (544 on r25), and the router lays them again
+# along their guides, beside the changed nets.
+if {$attempt < $last} {
+  set trunks 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr trunks
+    }
+  }
+  puts "Attempt $attempt: wires removed from $trunks clock trunk nets on the wide rule"
+}
 set before [wire_signatures $block]
 
 # Route in detail
 # Signals stay on M2 to M7, as in the routing stage.
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 file delete $build/5_2_eco_drc.rpt
 utl::teeStringBegin
 set failed [catch {

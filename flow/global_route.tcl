@@ -63,7 +63,15 @@ detailed_placement
 # each layer is held back. With a quarter, as in placement, the vertical
 # layers over the line buffer pairs overflowed, and the extra passes were
 # slow to clear it.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Clock trunk nets (the router's non-leaf clock nets: those without a
+# register clock pin) run on M5 to M7, and leaf nets on the signal layers.
+# With M4 allowed, the trunk from the clk_core pin to the tree's root ran
+# 137 um on default-width M4 and took 46 ps, and a level-5 net 40 um more
+# (run r25, 346.8 ps of routed insertion). Global routing of r25's tree with
+# M5 to M7 gave 269.3 ps of latest clk_core arrival with global routing
+# parasitics, against 327.1 ps with M4 to M7 (run r26). Placement's
+# routability estimate, set in the floorplan, keeps M4 to M7.
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # Route the clock trunks wide
 # Trunk nets, which feed tree buffers and clock gates rather than flops, take
