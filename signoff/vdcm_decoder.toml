@@ -71,22 +71,41 @@ modes = ["func_1g"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.300]
 
-# The lane window (tx_data*, tx_valid* at 700 ps each side of each lane's tx_clk, at the pins) has no entry
-# in func_1g: its budgets are set against the pins, and the sign-off's lock lets only the locked limits set
-# that. The lanes are launched in clk_px and timed against tx_clk, neither of which the grade changes, and
-# func_1g reads the same lane constraints as func; the locked func entries judge them, sign-off timing times
-# them in func_1g too, and the project's lane check measures the window at the pins (README, open items).
+# The lane window: 700 ps each side of each lane's tx_clk, at the pins, as in func. The locked limits set
+# these budgets against the pins (against = "pin"), and the sign-off's lock lets no other file set that, so
+# here they count from the mean clock arrival, the default. The lanes are launched in clk_px and timed
+# against tx_clk, which the grade does not change, and func_1g reads the same lane constraints as func,
+# where the locked entries judge them at the pins; the project's lane check measures the window at the
+# pins (README, open items).
+[[timing.port]]
+name = "tx_data*"
+modes = ["func_1g"]
+output_ns = [-0.7, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = "tx_valid*"
+modes = ["func_1g"]
+output_ns = [-0.7, 0.7]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "link_*"
 modes = ["func_1g"]
 input_ns = [0.0, 1.6]
 output_ns = [0.0, 1.6]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[timing.port]]
 name = "ring_*"
 modes = ["func_1g"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
 
 [[timing.port]]
 name = "clk_*"
