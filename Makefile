@@ -113,7 +113,8 @@ signoff: $(SIGNOFF_INPUTS)
 # The sign-off checks that need no layout, the flow through placement with its own checks, and the
 # metastability run go side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run,
 # which the mutant proofs follow on one core.
-# Placement at eight threads gave the slack and cell count of four in half the time (runs r08).
+# Placement at eight threads gave the slack and cell count of four in half the time (runs r08). The thread
+# count is part of each stage's inputs, so the floorplan check runs at the same count, or it would place again.
 CI_CHECKS ?= lock,design,bench,mutants
 CI_THREADS ?= 8
 .PHONY: ci ci-checks ci-flow ci-meta
@@ -126,7 +127,7 @@ ci-checks:
 ci-flow:
 	$(MAKE) $(EARLY_INPUT) NUM_THREADS=$(CI_THREADS)
 	timeout 1800 signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out build/signoff/early
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan NUM_THREADS=$(CI_THREADS)
 
 ci-meta:
 	$(MAKE) meta
