@@ -425,20 +425,60 @@ chip runs.
 Release 1.0 (runs r20 and r22) is signed off in ``func`` only. Release 1.1 is
 implemented against ``func_1g``: r23 timed release 1.0's routed layout at
 1,000 ps and found 168 setup misses of up to 57 ps, all on long chains of
-LVT cells (runs/r23_release_1_0_at_1g.rst), and r25 closes them by the SLVT
-rule and repair at the new period, with a clock tree rebuilt for the
-prediction loop's gates (runs/r25_tree_1g.rst). The figures of the other
-sections are still those of release 1.0's layout, r20: release 1.1 is not
-signed off yet, and its figures come into these notes with its sign-off
-(runs/index.rst gives the state of r25).
+LVT cells (runs/r23_release_1_0_at_1g.rst), and r25 and r26 close them by the
+SLVT rule and repair at the new period, a clock tree rebuilt for the
+prediction loop's gates (runs/r25_tree_1g.rst) and clock trunks routed on M5
+to M7 (runs/r26_trunk_layers.rst). The sign-off of r26 passes in every mode
+and corner, but release 1.1 is not signed off: the project's check reads
+81.2 ps of clk_core skew against 80 ps, with slice 1's first line buffer
+the latest sink. The figures of the other sections are still those of
+release 1.0's layout, r20; they come into these notes with release 1.1's
+sign-off (runs/index.rst gives the state of r26).
 
-What the faster grade costs, read on r25 against release 1.0's r20: SLVT
-cells rise from 8.50% to 21.66% of the cells; the workload's power at TT
-is 104.67 mW in ``func_1g`` at 1.0 ns, of which 1.34 mW is leakage, against
-92.55 mW in ``func`` at 1.176 ns for release 1.0 (the 850 MHz grade's power
-on the new layout is not measured yet); hold buffers number 3,609 against
-2,769; placed cells 70,227 against 67,851. Insertion delay of clk_core is
-350.4 ps on r25, over the 350 ps limit, and is still to be brought down.
+What the faster grade costs, read on r26 against release 1.0's r20 (power
+on the workload at TT from the sign-off's power check):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - r20, 850 MHz
+     - r26, 850 MHz
+     - r26, 1.0 GHz
+   * - Power on the workload
+     - 92.55 mW
+     - 97.27 mW
+     - 104.45 mW
+   * - Of it in the macros
+     - 72.55 mW
+     - 72.55 mW
+     - 77.38 mW
+   * - Leakage
+     - not recorded
+     - 1.33 mW
+     - 1.34 mW
+   * - SLVT share of the cells
+     - 8.50%
+     - 21.60%
+     - 21.60%
+   * - Hold buffers
+     - 2,769
+     - 3,554
+     - 3,554
+   * - Placed cells
+     - 67,851
+     - 70,175
+     - 70,175
+
+Both r26 columns are one layout. Choosing the 850 MHz grade on it costs
+4.72 mW over release 1.0's layout on the same workload, all of it outside
+the macros, which draw 72.55 mW in both; release 1.0's leakage was not
+recorded, so its share of that is not known. The 1.0 GHz grade draws
+7.18 mW more again: 4.83 mW in the macros and 2.00 mW in the clock, which
+switch 17.6% more often. Leakage at TT is 1.33 to 1.34 mW in either grade.
+clk_core's insertion delay on r26 is
+322.8 ps, against 345.6 ps on release 1.0.
 
 
 Port budgets

@@ -261,3 +261,12 @@ Table
      - 0
      - 112 spacing markers (sign-off); 0 by the router
      - 70,227 placed cells; 1,232 hold buffers in the ECO; SLVT 21.66%
+   * - r26
+     - e8e70c4
+     - make from a clean clone: clock trunks on M5 to M7, the ECO's route lays the trunks again; SIGNOFF PASS in func, func_1g and shift (28 checks, WNS at 1,000 ps); project checks pass but clk_core skew, 81.2 ps against 80 (check)
+     - +60.7
+     - 0.0
+     - +3.7
+     - 0
+     - 0 (sign-off and router)
+     - 70,175 placed cells; 1,229 hold buffers in the ECO; SLVT 21.60%; clk_core insertion 322.8 ps
