@@ -56,7 +56,11 @@ check passed. One project check failed on the same layout:
   buffer; the flops alone span 76.7 ps (up to 318.2 ps). The clock trunks
   on M5 to M7 took the latest sink from 350.4 ps (r25) to 322.8 ps, and the
   line buffer macros, hung one stage below the tree like the flops, are now
-  its latest sinks. Listed in signoff/pending with the change that follows.
+  its latest sinks. Listed in signoff/pending. Commit 83a4be2 adds a stage
+  after the ECO (flow/skew_vt.tcl) that swaps the last clock drivers of the
+  earliest sinks from SLVT to RVT, with no wire change: on r26's database it
+  swapped 25 drivers and read 76.9 ps. A layout with that stage has not been
+  signed off yet.
 
 Also open: hold at FF keeps +3.7 ps where the ECO's repair saw +12.0 ps,
 because its route lays the 544 clock trunks again after the repair
