@@ -425,18 +425,20 @@ chip runs.
 Release 1.0 (runs r20 and r22) is signed off in ``func`` only. Release 1.1 is
 implemented against ``func_1g``: r23 timed release 1.0's routed layout at
 1,000 ps and found 168 setup misses of up to 57 ps, all on long chains of
-LVT cells (runs/r23_release_1_0_at_1g.rst), and r25 and r26 close them by the
+LVT cells (runs/r23_release_1_0_at_1g.rst), and r25 to r27 close them by the
 SLVT rule and repair at the new period, a clock tree rebuilt for the
-prediction loop's gates (runs/r25_tree_1g.rst) and clock trunks routed on M5
-to M7 (runs/r26_trunk_layers.rst). The sign-off of r26 passes in every mode
-and corner, but release 1.1 is not signed off: the project's check reads
-81.2 ps of clk_core skew against 80 ps, with slice 1's first line buffer
-the latest sink. The figures of the other sections are still those of
-release 1.0's layout, r20; they come into these notes with release 1.1's
-sign-off (runs/index.rst gives the state of r26).
+prediction loop's gates (runs/r25_tree_1g.rst), clock trunks routed on M5
+to M7 (runs/r26_trunk_layers.rst) and a stage after the ECO that delays the
+earliest clk_core branches by threshold swaps (runs/r27_skew_stage.rst).
+The sign-off of r27 passes in every mode and corner, with clk_core's
+insertion delay at 322.8 ps and its skew at 76.9 ps by the project's check.
+The figures of the other sections are still those of release 1.0's layout,
+r20, except where this section gives release 1.1's (runs/index.rst gives
+r27's).
 
-What the faster grade costs, read on r26 against release 1.0's r20 (power
-on the workload at TT from the sign-off's power check):
+What the faster grade costs, read on r26 (r27 differs by 25 threshold swaps
+of clock drivers) against release 1.0's r20 (power on the workload at TT
+from the sign-off's power check):
 
 .. list-table::
    :header-rows: 1

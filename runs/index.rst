@@ -270,3 +270,12 @@ Table
      - 0
      - 0 (sign-off and router)
      - 70,175 placed cells; 1,229 hold buffers in the ECO; SLVT 21.60%; clk_core insertion 322.8 ps
+   * - r27
+     - 762845b
+     - r26 with the skew stage after the ECO (25 clock drivers from SLVT to RVT, no wire change); SIGNOFF PASS in func, func_1g and shift (29 checks, WNS at 1,000 ps), every project check passes: release 1.1
+     - +60.7
+     - 0.0
+     - +3.7
+     - 0
+     - 0 (sign-off and router)
+     - 70,175 placed cells; SLVT 21.56%; clk_core insertion 322.8 ps, skew 76.9 ps

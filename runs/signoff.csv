@@ -8,7 +8,7 @@ vdcm_decoder,exceptions,32
 vdcm_decoder,hold_slack_ns,0.003722
 vdcm_decoder,max_delays_ns,2.176
 vdcm_decoder,period_ns,1.176
-vdcm_decoder,power_mw,104.453
+vdcm_decoder,power_mw,104.444
 vdcm_decoder,setup_slack_ns,0.060722
 vdcm_decoder,synth_cells,63885
 vdcm_decoder,timed_endpoints,118395

@@ -5,8 +5,9 @@ controller. It takes a compressed picture from the link receiver on a 64-bit
 valid/ready port, decodes it as two slices of 1,920 pixels with four substream
 decoders per slice, and sends 30-bit RGB pixels to the TX PHY on four lanes
 with forwarded clocks. It is one flat ASAP7 block with its core at 850 MHz
-(release 1.0; a 1.0 GHz grade on the same layout is under way as release
-1.1), about 68,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
+(release 1.0; the 1.0 GHz grade of release 1.1 is signed off on a new layout
+of the same outline and pins, run r27, with two items of its plan open),
+about 70,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
 to layout by the project's own Yosys and OpenROAD scripts under make. The
 coding follows the structure of VESA VDC-M, but the decoder is not claimed to
 conform to VDC-M: the *vdcm_decoder specification* (doc/specification.rst)
@@ -36,36 +37,37 @@ eed0b28 and run `make signoff`.
 
 **Release 1.1**, a 1.0 GHz speed grade of clk_core (mode `func_1g`) on the
 same outline, pins, supply pins and M7 reservation, signed off beside the
-850 MHz grade, is under way and **not signed off**. The flow implements
-against `func_1g` from the floorplan on. Release 1.0's layout misses
-1,000 ps by 57 ps on 168 endpoints, all long chains of LVT cells (r23).
-Run r26 (runs/r26_trunk_layers.rst) is `make` from a fresh clone with an
-empty build folder, with the clock trunks on M5 to M7 and the ECO's route
-laying the trunks again; every stage's inputs equal those of commit e8e70c4.
-Its sign-off, `make signoff SIGNOFF_ARGS=--record` at e8e70c4, gave
-**SIGNOFF PASS** in `func`, `func_1g` and `shift` at SS, TT and FF (28
-checks passed; the lock was not judged in that run, because the clone had
-no locked files beside it, and passed on its own at the same files):
-setup +60.7 ps at SS at 1,000 ps, hold +3.7 ps at FF, clock slew 53.9 ps at
-TT, 21.60% SLVT, clk_core insertion 322.8 ps (check). `make views` built and read
-back all 19 views, both grades' Liberty and SDC among them, and the drop-in
-check passed. One project check failed on the same layout:
+850 MHz grade: the layout of run r27 (runs/r27_skew_stage.rst) is **signed
+off** in both grades. Release 1.1 itself is not declared yet, because two
+items of its plan stay open (below, and signoff/pending). The flow implements against `func_1g` from the floorplan on. Release
+1.0's layout misses 1,000 ps by 57 ps on 168 endpoints, all long chains of
+LVT cells (r23). Run r26 (runs/r26_trunk_layers.rst) is `make` from a fresh
+clone with an empty build folder, with the clock trunks on M5 to M7 and the
+ECO's route laying the trunks again; r27 is the same clone brought to
+commit 762845b, whose new stage after the ECO swaps 25 clock drivers of the
+earliest clk_core branches from SLVT to RVT (no wire change), and make ran
+that stage and the ones after it. make at 762845b in that clone then had
+nothing to rebuild. `make signoff SIGNOFF_ARGS=--record` at 762845b gave
+**SIGNOFF PASS** in `func`, `func_1g` and `shift` at SS, TT and FF (29
+checks passed, the lock among them), and every project check passed on the
+same layout: setup +60.7 ps at SS at 1,000 ps (+236.7 ps on clk_core at
+1,176 ps), hold +3.7 ps at FF, clock slew 53.9 ps at TT, 21.56% SLVT,
+clk_core insertion 322.8 ps and skew 76.9 ps (check), no routing marker.
+`make views` built and read back all 19 views, both grades' Liberty and SDC
+among them, and the drop-in check passed.
+`signoff run signoff/vdcm_decoder.toml --release` on the same layout was
+started after it; its verdict is not in this commit.
 
-- clock skew of clk_core: **81.2 ps against 80 ps** (check), from 241.5 ps
-  at the earliest flop to 322.8 ps at the clock pin of slice 1's first line
-  buffer; the flops alone span 76.7 ps (up to 318.2 ps). The clock trunks
-  on M5 to M7 took the latest sink from 350.4 ps (r25) to 322.8 ps, and the
-  line buffer macros, hung one stage below the tree like the flops, are now
-  its latest sinks. Listed in signoff/pending. Commit 83a4be2 adds a stage
-  after the ECO (flow/skew_vt.tcl) that swaps the last clock drivers of the
-  earliest sinks from SLVT to RVT, with no wire change: on r26's database it
-  swapped 25 drivers and read 76.9 ps. A layout with that stage has not been
-  signed off yet.
+r26, the layout before the skew stage, passed the sign-off (28 checks) but
+its clk_core skew read 81.2 ps against 80 by the project's check: the clock
+trunks on M5 to M7 took the latest sink from 350.4 ps (r25) to 322.8 ps,
+and the line buffer macros, one stage below the tree like the flops, came
+4.6 ps after the latest flop.
 
-Also open: hold at FF keeps +3.7 ps where the ECO's repair saw +12.0 ps,
-because its route lays the 544 clock trunks again after the repair
-(signoff/pending); the `--release` run, which waits for the skew; and the
-CI time (below). CI (`.ci/run`) of commit bd8224a failed on the lock
+Still open (signoff/pending): hold at FF keeps +3.7 ps where the ECO's
+repair saw +12.0 ps, because its route lays the 544 clock trunks again
+after the repair, so the margin that repair sees is not kept through
+routing; and the CI time (below). CI (`.ci/run`) of commit bd8224a failed on the lock
 check: only the locked limits may set a port budget against the pins, so
 the `func_1g` lane entries now count theirs from the mean clock arrival
 (the locked `func` entries and the project's lane check judge the window at
@@ -132,28 +134,29 @@ the first routed layout, is given for comparison. SS is 0.63 V and 100 C.
 | Scan shift and reset simulations | pass | pass | pass on all eight chains; four-state reset pass (check) |
 | CI time | 20 minutes | 29 minutes | 16.7 minutes (1,001 s), CI on commit c1cc426 |
 
-### Release 1.1 candidate, run r26
+### Release 1.1, run r27
 
-Figures of r26's sign-off run (SIGNOFF PASS; release 1.1 is not signed off:
-see Status) and of the project's checks on the same layout, for each grade
-where they differ; release 1.0's are in the table above. r25, the layout
-before, is in runs/r25_tree_1g.rst.
+Figures of r27's sign-off run and of the project's checks on the same
+layout, for each grade where they differ; release 1.0's are in the table
+above. r26 differs from r27 only by the skew stage's 25 threshold swaps;
+its figures are in runs/r26_trunk_layers.rst, and r25's in
+runs/r25_tree_1g.rst.
 
-| Target | Limit | r26, 850 MHz (`func`) | r26, 1.0 GHz (`func_1g`) |
+| Target | Limit | r27, 850 MHz (`func`) | r27, 1.0 GHz (`func_1g`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in every mode at SS, TT and FF | SIGNOFF PASS (28 checks), from a clean checkout | the same run |
+| Sign-off | SIGNOFF PASS in every mode at SS, TT and FF | SIGNOFF PASS (29 checks), from a clean checkout | the same run |
 | clk_core setup at SS | 0 ps slack | +236.7 ps on clk_core, +163.7 ps worst (a lane port) | +60.7 ps |
-| Hold, worst corner | 0 ps slack | +3.7 ps at FF, +26.1 ps at SS | +3.7 ps at FF, +26.1 ps at SS |
+| Hold, worst corner | 0 ps slack | +3.7 ps at FF, +26.6 ps at SS | +3.7 ps at FF, +26.6 ps at SS |
 | Lane window, SS and FF | +-700 ps at the pins | setup 163.7 to 182.1 ps, hold 124.4 to 126.4 ps at SS; setup 166.0 to 172.7 ps, hold 155.2 to 156.9 ps at FF (check) | the same: the lanes do not depend on clk_core |
 | Forwarded clock spread | 100 ps | 4.6 ps at SS, 5.5 ps at FF (check) | the same |
-| Skew per domain at SS | 80 ps | clk_core **81.2 ps, over**, clk_px 39.6, clk_link 31.3, clk_ring 8.2 ps (check) | the same |
+| Skew per domain at SS | 80 ps | clk_core 76.9, clk_px 39.6, clk_link 31.3, clk_ring 8.2 ps (check) | the same |
 | Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 322.8 ps, clk_px 150.6 ps (check) | the same |
 | Clock slew at TT | 60 ps | 53.9 ps | the same |
 | Hold buffers | about 5,000 | 3,554: 2,325 after the tree and global routing, 1,229 in the ECO | the same |
-| SLVT share | 35% of cells | 21.60% (check) | the same |
+| SLVT share | 35% of cells | 21.56% (check) | the same |
 | Routing | no violation | 0 (sign-off and router), 545,162 um of wire | the same |
 | Static IR drop | 2.5% per rail | judged in `func_1g` | 1.67% |
-| Power on the workload at TT | none set | 97.27 mW at 1.176 ns, 72.55 mW of it in the macros, 1.33 mW leakage | 104.45 mW at 1.0 ns, 77.38 mW of it in the macros, 14.62 mW in the clock, 1.34 mW leakage |
+| Power on the workload at TT | none set | 97.27 mW at 1.176 ns on r26, 72.55 mW of it in the macros, 1.33 mW leakage (not run again on r27) | 104.44 mW at 1.0 ns, 77.38 mW of it in the macros, 14.61 mW in the clock, 1.33 mW leakage |
 | Drop-in | release 1.0's outline, pins and M7 reservation | DROPIN PASS: outline, 257 pins with 303 shapes, the M7 reservation and the pin order equal release 1.0's (check) | the same layout |
 | Cells | 1.5 x 100,000 | 63,885 synthesized, 70,175 placed | the same |
 
@@ -161,7 +164,7 @@ before, is in runs/r25_tree_1g.rst.
 
 `make views` writes them from the final database into
 `build/vdcm_decoder/views/` and reads each back with its own tool. They were
-built and read back on the layout of r22, in its clean checkout, and on r26's
+built and read back on the layout of r22, in its clean checkout, and on r27's
 (19 views, both grades').
 
 | View | File |
