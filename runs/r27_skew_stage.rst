@@ -83,5 +83,10 @@ measured on r26 (97.27 mW) and not again on r27.
 Hold at FF stays at r26's +3.7 ps, 8.3 ps under what the ECO's repair saw
 (runs/r26_trunk_layers.rst); it is listed in signoff/pending.
 
-``signoff run signoff/vdcm_decoder.toml --release`` on the same layout was
-started after the sign-off; its verdict is not in this record yet.
+``signoff run signoff/vdcm_decoder.toml --release --out build/signoff/release``
+in the same clone, after the sign-off::
+
+   SIGNOFF PASS vdcm_decoder: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Release 1.1 is still not declared: the hold margin through routing and the
+CI time stay open in signoff/pending.

@@ -55,8 +55,9 @@ same layout: setup +60.7 ps at SS at 1,000 ps (+236.7 ps on clk_core at
 clk_core insertion 322.8 ps and skew 76.9 ps (check), no routing marker.
 `make views` built and read back all 19 views, both grades' Liberty and SDC
 among them, and the drop-in check passed.
-`signoff run signoff/vdcm_decoder.toml --release` on the same layout was
-started after it; its verdict is not in this commit.
+`signoff run signoff/vdcm_decoder.toml --release` on the same layout then
+gave **SIGNOFF PASS** with 30 checks (the record among them, against
+runs/signoff.csv of the sign-off run).
 
 r26, the layout before the skew stage, passed the sign-off (28 checks) but
 its clk_core skew read 81.2 ps against 80 by the project's check: the clock
