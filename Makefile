@@ -110,7 +110,7 @@ signoff: $(SIGNOFF_INPUTS)
 	else echo "signoff: FAILED, see above"; fi; exit $$status
 
 # Continuous integration
-# The sign-off checks that need no layout, the flow through placement with its own checks, and the
+# The sign-off checks that need no layout, the flow through placement (without the SLVT rule) with its own checks, and the
 # metastability run go side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run,
 # which the mutant proofs follow on one core.
 # Placement at eight threads gave the slack and cell count of four in half the time (runs r08). The thread
@@ -125,9 +125,9 @@ ci-checks:
 	timeout 1800 signoff run signoff/$(DESIGN).toml -j 4 --only $(CI_CHECKS) --out build/signoff/ci
 
 ci-flow:
-	$(MAKE) $(EARLY_INPUT) NUM_THREADS=$(CI_THREADS)
+	$(MAKE) $(EARLY_INPUT) NUM_THREADS=$(CI_THREADS) PLACE_SLVT_RULE=0
 	timeout 1800 signoff run signoff/$(DESIGN).toml --early $(EARLY_INPUT) --out build/signoff/early
-	$(MAKE) check-floorplan NUM_THREADS=$(CI_THREADS)
+	$(MAKE) check-floorplan NUM_THREADS=$(CI_THREADS) PLACE_SLVT_RULE=0
 
 ci-meta:
 	$(MAKE) meta

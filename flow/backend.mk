@@ -45,8 +45,8 @@ route: $(BUILD_DIR)/5_route.odb
 # Clock skew by threshold swaps on the routed database (no wire changes)
 SKEW_TARGET_PS ?= 77
 export SKEW_TARGET_PS
-$(BUILD_DIR)/skew.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(SDC_FILES) flow/skew_vt.tcl,SKEW_TARGET_PS=$(SKEW_TARGET_PS) $(OPENROAD_VERSION))
+$(BUILD_DIR)/skew.stamp: $(BUILD_DIR)/5_2_hold.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_2_hold.odb $(BUILD_DIR)/5_2_hold.spef $(SDC_FILES) flow/skew_vt.tcl,SKEW_TARGET_PS=$(SKEW_TARGET_PS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_3_skew.odb: $(BUILD_DIR)/skew.stamp
 	$(call openroad_stage,flow/skew_vt.tcl,$(BUILD_DIR)/skew.log,1800)

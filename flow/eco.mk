@@ -14,7 +14,7 @@ export ECO_CLOCK_SLEW_PS ?= 54
 # stopped on DRT-1231, then a last one that routes every net from its guide
 export ECO_ROUTE_ATTEMPTS ?= 5
 
-.PHONY: eco
+.PHONY: eco hold
 
 # Run one OpenROAD script with its own settings
 # $(call eco_session,SETTINGS,SCRIPT,LOG,TIMEOUT)
@@ -25,11 +25,29 @@ define eco_session
 	@if grep -E '^\[WARNING STA-[0-9]+\] .* not found' $(3); then echo "$(3): constraint matches nothing"; exit 1; fi
 endef
 
+# Route a repaired layout in detail
+# Each attempt runs in a session of its own. When one stops with DRT-1231 (exit status 3 of
+# eco_route.tcl), the next clears the nets of the stopping pin's instance too and routes again
+# incrementally, and the last of ECO_ROUTE_ATTEMPTS routes every net again from its guide.
+# $(call eco_route,STAGE,LOG_NAME)
+define eco_route
+	@rm -f $(BUILD_DIR)/$(1)_route_stops.txt
+	@if [ -f $(BUILD_DIR)/$(1)_placed.odb ]; then \
+	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	    log=$(BUILD_DIR)/$(2)_$$attempt.log; \
+	    echo "eco_route: attempt $$attempt, log in $$log"; \
+	    ECO_STAGE=$(1) ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(ECO_ROUTE_ATTEMPTS) QT_QPA_PLATFORM=offscreen timeout 14400 \
+	      openroad -no_init -no_splash -exit -threads $(DETAIL_ROUTE_THREADS) flow/eco_route.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 0 ]; then break; fi; \
+	    if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then tail -20 $$log; exit 1; fi; \
+	    grep -E '^DRT-1231 on' $$log; \
+	  done; \
+	fi
+endef
+
 # Extraction, timing, repair and routing of the changes, then extraction and timing again
 # Timing before and after the ECO is read one corner a session, with 5_route.sdc, which the ECO keeps.
-# Detailed routing runs in a session of its own. When it stops with DRT-1231 (exit status 3 of
-# eco_route.tcl), another session clears the nets of the stopping pin's instance too and routes again
-# incrementally, and the last of ECO_ROUTE_ATTEMPTS routes every net again from its guide.
 $(BUILD_DIR)/eco.stamp: $(BUILD_DIR)/5_route.odb FORCE
 	$(call stamp,$@,$(BUILD_DIR)/5_route.odb $(BUILD_DIR)/5_route.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_clock_slew.tcl flow/eco.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
@@ -41,19 +59,7 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call eco_session,TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco_before.spef TIMING_SDC=$(BUILD_DIR)/5_route.sdc,flow/eco_clock_slew.tcl,$(BUILD_DIR)/eco_clock_slew.log,1800)
 	@grep -E '^Clock pins over' $(BUILD_DIR)/eco_clock_slew.log
 	$(call eco_session,,flow/eco.tcl,$(BUILD_DIR)/eco.log,3600)
-	@rm -f $(BUILD_DIR)/5_2_eco_route_stops.txt
-	@if [ -f $(BUILD_DIR)/5_2_eco_placed.odb ]; then \
-	  for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
-	    log=$(BUILD_DIR)/eco_route_$$attempt.log; \
-	    echo "eco_route: attempt $$attempt, log in $$log"; \
-	    ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(ECO_ROUTE_ATTEMPTS) QT_QPA_PLATFORM=offscreen timeout 14400 \
-	      openroad -no_init -no_splash -exit -threads $(DETAIL_ROUTE_THREADS) flow/eco_route.tcl > $$log 2>&1; \
-	    status=$$?; \
-	    if [ $$status -eq 0 ]; then break; fi; \
-	    if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then tail -20 $$log; exit 1; fi; \
-	    grep -E '^DRT-1231 on' $$log; \
-	  done; \
-	fi
+	$(call eco_route,5_2_eco,eco_route)
 	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_2_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_eco.spef,flow/extract.tcl,$(BUILD_DIR)/eco_extract_after.log,1800)
 	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_2_eco.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco.spef TIMING_SDC=$(BUILD_DIR)/5_2_eco.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_eco_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/eco_timing_after_SS.log,1800)
 	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_2_eco.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco.spef TIMING_SDC=$(BUILD_DIR)/5_2_eco.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_eco_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/eco_timing_after_FF.log,1800)
@@ -71,3 +77,28 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	@echo "eco: report in $(BUILD_DIR)/eco_report.txt"
 
 eco: $(BUILD_DIR)/5_2_eco.odb
+
+# Hold round on the ECO's routed layout
+# The ECO's repair times the clock trunks as the routing stage laid them, and
+# its route lays the 544 trunk nets again. On run r27 that moved capture clocks
+# of clk_core by up to 6.8 ps at FF, so hold went from +12.0 ps in repair to
+# +3.7 ps routed. This round repairs hold again on the ECO's extraction, where
+# the trunks are timed as they were laid, and routes its buffers the same way.
+$(BUILD_DIR)/hold.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_2_hold.odb: $(BUILD_DIR)/hold.stamp
+	@rm -f $(addprefix $(BUILD_DIR)/5_2_hold_,placed.odb failed.odb changes.txt routing.txt)
+	$(call eco_session,,flow/eco_hold.tcl,$(BUILD_DIR)/hold.log,3600)
+	$(call eco_route,5_2_hold,hold_route)
+	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_2_hold.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_hold.spef,flow/extract.tcl,$(BUILD_DIR)/hold_extract.log,1800)
+	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_2_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_2_hold.spef TIMING_SDC=$(BUILD_DIR)/5_2_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_hold_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_SS.log,1800)
+	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_2_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_2_hold.spef TIMING_SDC=$(BUILD_DIR)/5_2_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_hold_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_FF.log,1800)
+	@{ echo "Hold round on $(BUILD_DIR)/5_2_eco.odb (flow/eco_hold.tcl, log in hold.log)"; echo; \
+	  cat $(BUILD_DIR)/5_2_hold_changes.txt; echo; \
+	  cat $(BUILD_DIR)/5_2_hold_routing.txt; echo; \
+	  echo "Slack after the hold round (5_2_hold.odb extracted, 5_2_hold.sdc, one corner a session)"; \
+	  cat $(BUILD_DIR)/5_2_hold_after_SS.txt $(BUILD_DIR)/5_2_hold_after_FF.txt; } > $(BUILD_DIR)/hold_summary.txt
+	@cat $(BUILD_DIR)/hold_summary.txt
+
+hold: $(BUILD_DIR)/5_2_hold.odb

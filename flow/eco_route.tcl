@@ -5,7 +5,9 @@ set attempt $::env(ECO_ROUTE_ATTEMPT)
 set last $::env(ECO_ROUTE_LAST)
 set_thread_count $::env(DETAIL_ROUTE_THREADS)
 
-read_db $build/5_2_eco_placed.odb
+# The ECO (5_2_eco) or its hold round (5_2_hold) names the files
+set stage $::env(ECO_STAGE)
+read_db $build/${stage}_placed.odb
 set block [ord::get_db_block]
 
 # A signature of each net's wire: its number of entries and of shapes
@@ -41,7 +43,7 @@ proc wire_signatures {block} {
 # the ECO did for every stop until run r23. Each attempt runs in a session of
 # its own, because the router keeps its memory after the error (19.6 GB on
 # r08).
-set stopped_file $build/5_2_eco_route_stops.txt
+set stopped_file $build/${stage}_route_stops.txt
 set stopped {}
 if {$attempt > 1 && [file exists $stopped_file]} {
   set file [open $stopped_file]
@@ -100,11 +102,11 @@ set before [wire_signatures $block]
 # Route in detail
 # Signals stay on M2 to M7, as in the routing stage.
 set_routing_layers -signal M2-M7 -clock M5-M7
-file delete $build/5_2_eco_drc.rpt
+file delete $build/${stage}_drc.rpt
 utl::teeStringBegin
 set failed [catch {
   detailed_route \
-    -output_drc $build/5_2_eco_drc.rpt \
+    -output_drc $build/${stage}_drc.rpt \
     -drc_report_iter_step 5 \
     -verbose 1
 } message]
@@ -137,19 +139,19 @@ dict for {name signature} $after {
 # Count the routing violations, unrouted nets and antenna violations
 # The router's report lists one violation per entry, and stays empty when
 # there is none.
-if {![file exists $build/5_2_eco_drc.rpt]} {
+if {![file exists $build/${stage}_drc.rpt]} {
   puts "Error: the router wrote no violation report"
   exit 1
 }
-set file [open $build/5_2_eco_drc.rpt]
+set file [open $build/${stage}_drc.rpt]
 set violations [regexp -all {violation type:} [read $file]]
 close $file
 set violations [expr {max($violations, [drt::detailed_route_num_drvs])}]
 set routed [design_is_routed -verbose]
-set antenna_nets [check_antennas -report_file $build/5_2_eco_antennas.rpt]
+set antenna_nets [check_antennas -report_file $build/${stage}_antennas.rpt]
 puts "Routing violations $violations, antenna violations on $antenna_nets nets"
 
-set routing [open $build/5_2_eco_routing.txt w]
+set routing [open $build/${stage}_routing.txt w]
 puts $routing "Routing"
 if {$attempt == $last} {
   puts $routing "  Detailed routing of every net from its guide, in attempt $attempt of $last after DRT-1231 on:"
@@ -171,10 +173,10 @@ close $routing
 
 # Stop on a routing violation or an unrouted net
 if {$violations > 0 || !$routed} {
-  write_db $build/5_2_eco_failed.odb
+  write_db $build/${stage}_failed.odb
   puts "Error: the ECO route has $violations violations and [expr {$routed ? "no" : "some"}] unrouted nets"
   exit 1
 }
 
-write_db $build/5_2_eco.odb
-file copy -force $build/5_route.sdc $build/5_2_eco.sdc
+write_db $build/${stage}.odb
+file copy -force $build/5_route.sdc $build/${stage}.sdc

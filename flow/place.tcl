@@ -140,10 +140,18 @@ foreach net {VDD VSS} {
 step_time "legalization"
 
 # Apply the SLVT rule
+# CI places without it (PLACE_SLVT_RULE=0), because the rule swaps one cell
+# at a time with a timing update after each, 754 of the 1,738 s that run
+# r26's placement took at 8 threads. CI holds the placed design to its
+# floorplan, constraints and supplies, which no threshold swap changes.
 estimate_parasitics -placement
-source [file dirname [info script]]/slvt_rule.tcl
-apply_slvt_rule
-step_time "SLVT rule"
+if {$::env(PLACE_SLVT_RULE)} {
+  source [file dirname [info script]]/slvt_rule.tcl
+  apply_slvt_rule
+  step_time "SLVT rule"
+} else {
+  puts "SLVT rule: not applied (PLACE_SLVT_RULE=0)"
+}
 
 # Report timing at the slow corner
 puts "Timing at SS, placed, ideal clocks"

@@ -26,12 +26,12 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram7_256x256 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/5_2_eco.odb
+read_db $build/5_2_hold.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 
-# The parasitics of the ECO's layout
+# The parasitics of the hold round's layout
 # read_spef names nets by their own names, and a net that shares an
 # instance's name is read as the instance: such nets are renamed in this
 # session only, as the finish stage renames them in the final database.
@@ -43,7 +43,7 @@ foreach net [$block getNets] {
     $net rename $new_name
   }
 }
-read_spef $build/5_2_eco.spef
+read_spef $build/5_2_hold.spef
 
 # Clock pins of clk_core's sinks, flops and macros, by arrival at SS
 proc clk_core_sinks {} {
