@@ -118,8 +118,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repair hold, then slew if the weak hold buffers broke it
-# repair_design stops with RSZ-0074 on this database whenever it runs, as it
-# reads the ECO's guides, which do not form trees, so it runs only on a miss.
+# On r27's ECO layout repair_design stopped with RSZ-0074 (no tree from the
+# global routes of a net), so it runs only where a slew or load misses.
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 report_step "hold repair"
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
