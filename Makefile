@@ -42,7 +42,9 @@ $(BUILD_DIR)/synth.v: $(BUILD_DIR)/synth.stamp
 synth: $(BUILD_DIR)/synth.v
 
 # Later stages: floorplan, place and onwards
-SIGNOFF_INPUTS ?= $(BUILD_DIR)/6_final.gds
+# The drop-in check's fault damages the abstract and pin table in place, so both must be up to date
+# before the sign-off command runs, or the check rebuilds them and never sees the damage (run r28).
+SIGNOFF_INPUTS ?= $(BUILD_DIR)/6_final.gds $(PHYSICAL_VIEWS)
 EARLY_INPUT ?= $(BUILD_DIR)/synth.v
 include flow/stages.mk
 include flow/backend.mk

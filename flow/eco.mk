@@ -79,11 +79,12 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 eco: $(BUILD_DIR)/5_2_eco.odb
 
 # Hold round on the ECO's routed layout
-# The ECO's repair times the clock trunks as the routing stage laid them, and
-# its route lays the 544 trunk nets again. On run r27 that moved capture clocks
-# of clk_core by up to 6.8 ps at FF, so hold went from +12.0 ps in repair to
-# +3.7 ps routed. This round repairs hold again on the ECO's extraction, where
-# the trunks are timed as they were laid, and routes its buffers the same way.
+# The ECO's repair ended at +12.0 ps of hold at FF on run r27, and its routed
+# layout read +3.7 ps. Its route lays the 544 clock trunk nets again, which
+# moved capture clocks of clk_core by up to 6.8 ps, and the worst endpoint
+# read +5.2 ps before the ECO and got no buffer, although repair ended above
+# its margin. This round repairs hold again on the ECO's extraction, where
+# every net is timed as laid, and routes its buffers the same way.
 $(BUILD_DIR)/hold.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
 	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 

@@ -279,3 +279,12 @@ Table
      - 0
      - 0 (sign-off and router)
      - 70,175 placed cells; SLVT 21.56%; clk_core insertion 322.8 ps, skew 76.9 ps
+   * - r28
+     - 8cb042d
+     - r27 with a hold round after the ECO (114 hold buffers on the ECO's extraction, routed with the trunks laid again); SIGNOFF FAIL on faults only (the drop-in fault, the views rebuilt over it), every other check and every project check passes
+     - +60.8
+     - 0.0
+     - +6.3
+     - 0
+     - 0 (sign-off and router)
+     - 3,668 hold buffers; SLVT 21.49%; clk_core insertion 326.6 ps, skew 76.8 ps

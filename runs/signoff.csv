@@ -1,15 +1,15 @@
 name,figure,value
 vdcm_decoder,bench_gpixels_per_s,2.2002
-vdcm_decoder,cell_area_um2,12171.4
+vdcm_decoder,cell_area_um2,12183.1
 vdcm_decoder,core_area_um2,44043.7
 vdcm_decoder,die_area_um2,45927.7
 vdcm_decoder,excepted_endpoints,3722
 vdcm_decoder,exceptions,32
-vdcm_decoder,hold_slack_ns,0.003722
+vdcm_decoder,hold_slack_ns,0.006295
 vdcm_decoder,max_delays_ns,2.176
 vdcm_decoder,period_ns,1.176
-vdcm_decoder,power_mw,104.444
-vdcm_decoder,setup_slack_ns,0.060722
+vdcm_decoder,power_mw,104.447
+vdcm_decoder,setup_slack_ns,0.060782
 vdcm_decoder,synth_cells,63885
 vdcm_decoder,timed_endpoints,118395
-vdcm_decoder,wire_length_um,545162
+vdcm_decoder,wire_length_um,545464

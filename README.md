@@ -65,10 +65,18 @@ trunks on M5 to M7 took the latest sink from 350.4 ps (r25) to 322.8 ps,
 and the line buffer macros, one stage below the tree like the flops, came
 4.6 ps after the latest flop.
 
-Still open (signoff/pending): hold at FF keeps +3.7 ps where the ECO's
-repair saw +12.0 ps, because its route lays the 544 clock trunks again
-after the repair, so the margin that repair sees is not kept through
-routing; and the CI time (below). CI (`.ci/run`) of commit bd8224a failed on the lock
+Run r28 (runs/r28_hold_round.rst) adds a hold round after the ECO, which
+repairs hold again on the ECO's extraction: hold at FF rose from +3.7 to
++6.3 ps on the final layout, setup stayed at +60.8 ps at 1,000 ps, and
+every project check passed, but its sign-off gave SIGNOFF FAIL on the
+drop-in check's fault alone (the views were built again over the damage;
+the sign-off target now builds them first, not run yet). r27 stays the
+signed-off layout. Each ECO route lays the 544 clock trunks again, which
+moves clk_core's arrivals at FF by up to 9 ps, so the margin that repair
+sees is still not kept through routing.
+
+Still open (signoff/pending): the hold margin through routing, the drop-in
+fault's order in `make signoff`, and the CI time (below). CI (`.ci/run`) of commit bd8224a failed on the lock
 check: only the locked limits may set a port budget against the pins, so
 the `func_1g` lane entries now count theirs from the mean clock arrival
 (the locked `func` entries and the project's lane check judge the window at
@@ -76,9 +84,10 @@ the pins; runs/r26_trunk_layers.rst). A CI run of commit b1d9698 here, in a fres
 empty HOME at 4 threads beside other runs, passed design, bench, mutants and
 the early run (placement, exceptions, constrained, sdc); the lock was
 not judged in that clone, which had no locked files beside it, and passes
-in the project's checkout. The CI's placement takes 29 minutes at 8 threads alone, 12.5 of them in
-the SLVT rule, which swaps 8,369 cells one at a time at 1,000 ps, so CI is
-over its 20-minute target (signoff/pending).
+in the project's checkout. CI now places without the SLVT rule, which took 754 s of the CI's
+placement; a CI run of 8cb042d passed in 1,995 s, but beside a 14-thread
+detailed route, so it has not yet been timed alone against its 20-minute
+target (signoff/pending).
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
@@ -200,9 +209,10 @@ The project needs these installed tools, and uses each where it lies:
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement (8 threads), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement without the SLVT rule (8 threads, `PLACE_SLVT_RULE=0`), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
 | `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes incrementally, clearing the nets of any instance where the router stops on DRT-1231 and routing every net again only in the last of `ECO_ROUTE_ATTEMPTS` (5); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/eco_report.txt` |
+| `make hold` | the hold round after the ECO: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where the clock trunks are timed as the ECO's route laid them, and routes the buffers the same way; its report is `build/vdcm_decoder/hold_summary.txt` |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
