@@ -42,18 +42,18 @@ $(BUILD_DIR)/5_route.odb: $(BUILD_DIR)/route.stamp
 route: $(BUILD_DIR)/5_route.odb
 
 # Final database, netlist, parasitics, timing, GDS and picture
-# Clock skew by threshold swaps on the routed database (no wire changes)
+# Clock skew by threshold swaps on the ECO's routed database (no wire changes), ahead of the hold round
 SKEW_TARGET_PS ?= 77
 export SKEW_TARGET_PS
-$(BUILD_DIR)/skew.stamp: $(BUILD_DIR)/5_2_hold.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_2_hold.odb $(BUILD_DIR)/5_2_hold.spef $(SDC_FILES) flow/skew_vt.tcl,SKEW_TARGET_PS=$(SKEW_TARGET_PS) $(OPENROAD_VERSION))
+$(BUILD_DIR)/skew.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(SDC_FILES) flow/skew_vt.tcl,SKEW_TARGET_PS=$(SKEW_TARGET_PS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_3_skew.odb: $(BUILD_DIR)/skew.stamp
 	$(call openroad_stage,flow/skew_vt.tcl,$(BUILD_DIR)/skew.log,1800)
 	@grep -E '^Skew (before|after)' $(BUILD_DIR)/skew.log
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_3_skew.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_3_skew.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_4_hold.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_4_hold.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)

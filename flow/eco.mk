@@ -29,7 +29,7 @@ endef
 # Each attempt runs in a session of its own. When one stops with DRT-1231 (exit status 3 of
 # eco_route.tcl), the next clears the nets of the stopping pin's instance too and routes again
 # incrementally, and the last of ECO_ROUTE_ATTEMPTS routes every net again from its guide.
-# $(call eco_route,STAGE,LOG_NAME)
+# $(call eco_route,STAGE,LOG_NAME,SCRIPT)
 define eco_route
 	@rm -f $(BUILD_DIR)/$(1)_route_stops.txt
 	@if [ -f $(BUILD_DIR)/$(1)_placed.odb ]; then \
@@ -37,7 +37,7 @@ define eco_route
 	    log=$(BUILD_DIR)/$(2)_$$attempt.log; \
 	    echo "eco_route: attempt $$attempt, log in $$log"; \
 	    ECO_STAGE=$(1) ECO_ROUTE_ATTEMPT=$$attempt ECO_ROUTE_LAST=$(ECO_ROUTE_ATTEMPTS) QT_QPA_PLATFORM=offscreen timeout 14400 \
-	      openroad -no_init -no_splash -exit -threads $(DETAIL_ROUTE_THREADS) flow/eco_route.tcl > $$log 2>&1; \
+	      openroad -no_init -no_splash -exit -threads $(DETAIL_ROUTE_THREADS) $(3) > $$log 2>&1; \
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \
 	    if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then tail -20 $$log; exit 1; fi; \
@@ -59,7 +59,7 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 	$(call eco_session,TIMING_DB=$(BUILD_DIR)/5_route.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco_before.spef TIMING_SDC=$(BUILD_DIR)/5_route.sdc,flow/eco_clock_slew.tcl,$(BUILD_DIR)/eco_clock_slew.log,1800)
 	@grep -E '^Clock pins over' $(BUILD_DIR)/eco_clock_slew.log
 	$(call eco_session,,flow/eco.tcl,$(BUILD_DIR)/eco.log,3600)
-	$(call eco_route,5_2_eco,eco_route)
+	$(call eco_route,5_2_eco,eco_route,flow/eco_route.tcl)
 	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_2_eco.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_eco.spef,flow/extract.tcl,$(BUILD_DIR)/eco_extract_after.log,1800)
 	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_2_eco.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco.spef TIMING_SDC=$(BUILD_DIR)/5_2_eco.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_eco_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/eco_timing_after_SS.log,1800)
 	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_2_eco.odb TIMING_SPEF=$(BUILD_DIR)/5_2_eco.spef TIMING_SDC=$(BUILD_DIR)/5_2_eco.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_eco_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/eco_timing_after_FF.log,1800)
@@ -78,28 +78,29 @@ $(BUILD_DIR)/5_2_eco.odb: $(BUILD_DIR)/eco.stamp
 
 eco: $(BUILD_DIR)/5_2_eco.odb
 
-# Hold round on the ECO's routed layout
+# Hold round on the ECO's routed layout, after the skew stage
 # The ECO's repair ended at +12.0 ps of hold at FF on run r27, and its routed
-# layout read +3.7 ps. Its route lays the 544 clock trunk nets again, which
-# moved capture clocks of clk_core by up to 6.8 ps, and the worst endpoint
-# read +5.2 ps before the ECO and got no buffer, although repair ended above
-# its margin. This round repairs hold again on the ECO's extraction, where
-# every net is timed as laid, and routes its buffers the same way.
-$(BUILD_DIR)/hold.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+# layout read +3.7 ps: its route lays the 544 clock trunk nets again, which
+# moved capture clocks of clk_core by up to 6.8 ps. This round repairs hold
+# again on the ECO's extraction, where every net is timed as laid, with the
+# skew stage's threshold swaps already made, so that it sees the clock
+# arrivals of the final layout. Its route (flow/hold_route.tcl) keeps the
+# trunks' wires, which in run r28 it laid again at a cost of 4.6 ps.
+$(BUILD_DIR)/hold.stamp: $(BUILD_DIR)/5_3_skew.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_3_skew.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/hold_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
-$(BUILD_DIR)/5_2_hold.odb: $(BUILD_DIR)/hold.stamp
-	@rm -f $(addprefix $(BUILD_DIR)/5_2_hold_,placed.odb failed.odb changes.txt routing.txt)
+$(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/hold.stamp
+	@rm -f $(addprefix $(BUILD_DIR)/5_4_hold_,placed.odb failed.odb changes.txt routing.txt)
 	$(call eco_session,,flow/eco_hold.tcl,$(BUILD_DIR)/hold.log,3600)
-	$(call eco_route,5_2_hold,hold_route)
-	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_2_hold.odb EXTRACT_SPEF=$(BUILD_DIR)/5_2_hold.spef,flow/extract.tcl,$(BUILD_DIR)/hold_extract.log,1800)
-	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_2_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_2_hold.spef TIMING_SDC=$(BUILD_DIR)/5_2_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_hold_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_SS.log,1800)
-	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_2_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_2_hold.spef TIMING_SDC=$(BUILD_DIR)/5_2_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_2_hold_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_FF.log,1800)
-	@{ echo "Hold round on $(BUILD_DIR)/5_2_eco.odb (flow/eco_hold.tcl, log in hold.log)"; echo; \
-	  cat $(BUILD_DIR)/5_2_hold_changes.txt; echo; \
-	  cat $(BUILD_DIR)/5_2_hold_routing.txt; echo; \
-	  echo "Slack after the hold round (5_2_hold.odb extracted, 5_2_hold.sdc, one corner a session)"; \
-	  cat $(BUILD_DIR)/5_2_hold_after_SS.txt $(BUILD_DIR)/5_2_hold_after_FF.txt; } > $(BUILD_DIR)/hold_summary.txt
+	$(call eco_route,5_4_hold,hold_route,flow/hold_route.tcl)
+	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_4_hold.odb EXTRACT_SPEF=$(BUILD_DIR)/5_4_hold.spef,flow/extract.tcl,$(BUILD_DIR)/hold_extract.log,1800)
+	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_4_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_4_hold.spef TIMING_SDC=$(BUILD_DIR)/5_4_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_4_hold_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_SS.log,1800)
+	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_4_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_4_hold.spef TIMING_SDC=$(BUILD_DIR)/5_4_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_4_hold_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_FF.log,1800)
+	@{ echo "Hold round on $(BUILD_DIR)/5_3_skew.odb (flow/eco_hold.tcl, log in hold.log)"; echo; \
+	  cat $(BUILD_DIR)/5_4_hold_changes.txt; echo; \
+	  cat $(BUILD_DIR)/5_4_hold_routing.txt; echo; \
+	  echo "Slack after the hold round (5_4_hold.odb extracted, 5_4_hold.sdc, one corner a session)"; \
+	  cat $(BUILD_DIR)/5_4_hold_after_SS.txt $(BUILD_DIR)/5_4_hold_after_FF.txt; } > $(BUILD_DIR)/hold_summary.txt
 	@cat $(BUILD_DIR)/hold_summary.txt
 
-hold: $(BUILD_DIR)/5_2_hold.odb
+hold: $(BUILD_DIR)/5_4_hold.odb

@@ -1,11 +1,13 @@
-# Hold round on the ECO's routed layout
+# Hold round on the ECO's routed layout, after the skew stage
+# The skew stage's threshold swaps change no wire, so the ECO's extraction
+# times 5_3_skew.odb as laid.
 
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
 # Check the inputs
-foreach file [list $build/5_2_eco.odb $build/5_2_eco.sdc $build/5_2_eco.spef] {
+foreach file [list $build/5_3_skew.odb $build/5_2_eco.sdc $build/5_2_eco.spef] {
   if {![file exists $file]} {
     puts "Error: $file is missing"
     exit 1
@@ -26,7 +28,7 @@ foreach {corner name} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
-read_db $build/5_2_eco.odb
+read_db $build/5_3_skew.odb
 set block [ord::get_db_block]
 
 # Rename nets that share an instance's name, as the extraction did
@@ -81,21 +83,21 @@ proc report_step {step} {
 }
 
 puts "\nWorst slack, and endpoints under $hold_margin ps of hold or failing setup"
-set misses [report_step "ECO's routed layout"]
+set misses [report_step "ECO and skew swaps"]
 
 # Write the layout unchanged when nothing misses
-set changes [open $build/5_2_hold_changes.txt w]
+set changes [open $build/5_4_hold_changes.txt w]
 puts $changes "Changes"
 if {$misses == 0} {
   puts "Nothing to repair"
   puts $changes "  No hold slack under $hold_margin ps and no setup, slew or capacitance miss at SS or FF"
-  puts $changes "  outside the lane ports. 5_2_hold.odb is 5_2_eco.odb unchanged, and nothing was placed or routed."
+  puts $changes "  outside the lane ports. 5_4_hold.odb is 5_3_skew.odb unchanged, and nothing was placed or routed."
   close $changes
-  set routing [open $build/5_2_hold_routing.txt w]
+  set routing [open $build/5_4_hold_routing.txt w]
   puts $routing "Routing\n  Nothing was routed."
   close $routing
-  write_db $build/5_2_hold.odb
-  file copy -force $build/5_2_eco.sdc $build/5_2_hold.sdc
+  write_db $build/5_4_hold.odb
+  file copy -force $build/5_2_eco.sdc $build/5_4_hold.sdc
   exit 0
 }
 
@@ -177,7 +179,7 @@ global_connect
 
 # Route the changed nets globally
 set_thread_count $::env(ROUTE_THREADS)
-global_route -end_incremental -congestion_report_file $build/5_2_hold_congestion.rpt
+global_route -end_incremental -congestion_report_file $build/5_4_hold_congestion.rpt
 
 # Remove the wires of every net on a new or resized cell
 foreach inst [concat $added $resized] {
@@ -221,4 +223,4 @@ puts $changes "  Cells removed: $removed"
 puts $changes "  Nets left without wires for detailed routing: $rerouted"
 close $changes
 
-write_db $build/5_2_hold_placed.odb
+write_db $build/5_4_hold_placed.odb

@@ -4,10 +4,10 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Read the routed database after the ECO and the skew stage's swaps
+# Read the routed database after the ECO, the skew stage's swaps and the hold round
 # Nothing here is timed, so no library is read. Timing of the extracted
 # layout follows in final_timing.tcl, one corner a session.
-read_db $build/5_3_skew.odb
+read_db $build/5_4_hold.odb
 set block [ord::get_db_block]
 
 # Rename nets that share an instance's name

@@ -10,6 +10,9 @@
 # changes. On r26 this swapped 25 drivers of 187 sinks and read 76.9 ps of
 # skew at SS; hold into the delayed flops stayed at +18.1 ps or more at FF
 # and their clock slew at TT at 38.0 ps or less (runs/tools/skew_vt.tcl).
+# It runs on the ECO's routed layout, before the hold round, so that the
+# hold round repairs against the clock arrivals of the final layout (run
+# r29); in run r28 it followed the hold round and took 1.1 ps of its margin.
 
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
@@ -26,12 +29,12 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram7_256x256 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/5_2_hold.odb
+read_db $build/5_2_eco.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
 
-# The parasitics of the hold round's layout
+# The parasitics of the ECO's layout
 # read_spef names nets by their own names, and a net that shares an
 # instance's name is read as the instance: such nets are renamed in this
 # session only, as the finish stage renames them in the final database.
@@ -43,7 +46,7 @@ foreach net [$block getNets] {
     $net rename $new_name
   }
 }
-read_spef $build/5_2_hold.spef
+read_spef $build/5_2_eco.spef
 
 # Clock pins of clk_core's sinks, flops and macros, by arrival at SS
 proc clk_core_sinks {} {
