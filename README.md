@@ -75,8 +75,8 @@ signed-off layout. Each ECO route lays the 544 clock trunks again, which
 moves clk_core's arrivals at FF by up to 9 ps, so the margin that repair
 sees is still not kept through routing.
 
-Still open (signoff/pending): the hold margin through routing, the drop-in
-fault's order in `make signoff`, and the CI time (below). CI (`.ci/run`) of commit bd8224a failed on the lock
+Still open (signoff/pending): the hold margin through routing and the
+drop-in fault's order in `make signoff`. CI (`.ci/run`) of commit bd8224a failed on the lock
 check: only the locked limits may set a port budget against the pins, so
 the `func_1g` lane entries now count theirs from the mean clock arrival
 (the locked `func` entries and the project's lane check judge the window at
@@ -85,9 +85,8 @@ empty HOME at 4 threads beside other runs, passed design, bench, mutants and
 the early run (placement, exceptions, constrained, sdc); the lock was
 not judged in that clone, which had no locked files beside it, and passes
 in the project's checkout. CI now places without the SLVT rule, which took 754 s of the CI's
-placement; a CI run of 8cb042d passed in 1,995 s, but beside a 14-thread
-detailed route, so it has not yet been timed alone against its 20-minute
-target (signoff/pending).
+placement: the CI run of commit 1e4e4cb passed in 1,169 s (19.5 minutes)
+against its 20-minute target, with 31 s to spare.
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
@@ -212,7 +211,7 @@ The project needs these installed tools, and uses each where it lies:
 | `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement without the SLVT rule (8 threads, `PLACE_SLVT_RULE=0`), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
 | `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes incrementally, clearing the nets of any instance where the router stops on DRT-1231 and routing every net again only in the last of `ECO_ROUTE_ATTEMPTS` (5); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/eco_report.txt` |
-| `make hold` | the hold round after the ECO: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where the clock trunks are timed as the ECO's route laid them, and routes the buffers the same way; its report is `build/vdcm_decoder/hold_summary.txt` |
+| `make hold` | the hold round, after the ECO and the skew stage's threshold swaps: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where every net, the clock trunks included, is timed as laid, and routes the buffers incrementally with the clock trunks kept as laid (flow/hold_route.tcl); its report, with the count of nets and of trunks that the route laid again, is `build/vdcm_decoder/hold_summary.txt` |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
