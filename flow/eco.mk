@@ -41,7 +41,7 @@ define eco_route
 	    status=$$?; \
 	    if [ $$status -eq 0 ]; then break; fi; \
 	    if [ $$status -ne 3 ] || [ $$attempt -eq $(ECO_ROUTE_ATTEMPTS) ]; then tail -20 $$log; exit 1; fi; \
-	    grep -E '^DRT-1231 on' $$log; \
+	    grep -E '^(DRT-1231 on|Violations on)' $$log; \
 	  done; \
 	fi
 endef

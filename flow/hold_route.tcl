@@ -56,6 +56,13 @@ proc wire_signatures {block} {
 # the ECO did for every stop until run r23. Each attempt runs in a session of
 # its own, because the router keeps its memory after the error (19.6 GB on
 # r08).
+#
+# With the trunks kept, an attempt can also end with violations that the
+# router does not clear: in run r29's first attempt, five Min Width and Rect
+# Only markers on the M6 wire of the trunk clknet_5_27_0_clk_core_root stayed
+# from the 5th iteration to the 49th. Such an attempt names each net of its
+# violations (net:NAME), and the next one clears those nets' wires too, so
+# that the router lays them again whole.
 set stopped_file $build/${stage}_route_stops.txt
 set stopped {}
 if {$attempt > 1 && [file exists $stopped_file]} {
@@ -74,6 +81,18 @@ if {$attempt == $last} {
   puts "Wires removed from all $cleared routed nets"
 } else {
   foreach pin_name $stopped {
+    if {[regexp {^net:(.+)$} $pin_name -> net_name]} {
+      set net [$block findNet $net_name]
+      if {$net eq "NULL"} {
+        puts "Error: no net $net_name, where an earlier attempt left violations"
+        exit 1
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+      continue
+    }
     set inst [$block findInst [file dirname $pin_name]]
     if {$inst eq "NULL"} {
       puts "Error: no instance for the stopped pin $pin_name"
@@ -87,7 +106,7 @@ if {$attempt == $last} {
       }
     }
   }
-  puts "Attempt $attempt: wires removed from $cleared nets on [llength $stopped] instances where earlier attempts stopped"
+  puts "Attempt $attempt: wires removed from $cleared nets on the [llength $stopped] instances and nets where earlier attempts stopped"
 }
 
 # The clock trunk nets keep their wires
@@ -156,6 +175,23 @@ set routed [design_is_routed -verbose]
 set antenna_nets [check_antennas -report_file $build/${stage}_antennas.rpt]
 puts "Routing violations $violations, antenna violations on $antenna_nets nets"
 
+# Ask for another attempt on violations, naming their nets
+if {$violations > 0 && $attempt < $last} {
+  set file [open $build/${stage}_drc.rpt]
+  set nets [lsort -unique [regexp -all -inline {net:[^\s,]+} [read $file]]]
+  close $file
+  if {[llength $nets] > 0} {
+    set file [open $stopped_file a]
+    foreach net $nets {
+      puts $file $net
+    }
+    close $file
+    file copy -force $build/${stage}_drc.rpt $build/${stage}_drc_attempt_$attempt.rpt
+    puts "Violations on [join $nets {, }]: attempt [expr {$attempt + 1}] of $last follows"
+    exit 3
+  }
+}
+
 set routing [open $build/${stage}_routing.txt w]
 puts $routing "Routing"
 if {$attempt == $last} {
@@ -164,7 +200,8 @@ if {$attempt == $last} {
   puts $routing "  Incremental detailed routing of the changed nets and the nets beside them, in the first attempt"
 } else {
   puts $routing "  Incremental detailed routing in attempt $attempt of $last, with the nets of the instances where"
-  puts $routing "  the earlier attempts stopped on DRT-1231 cleared too:"
+  puts $routing "  the earlier attempts stopped on DRT-1231, and the nets (net:) where they ended with violations,"
+  puts $routing "  cleared too:"
 }
 foreach pin $stopped {
   puts $routing "    $pin"
