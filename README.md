@@ -75,6 +75,13 @@ signed-off layout. Each ECO route lays the 544 clock trunks again, which
 moves clk_core's arrivals at FF by up to 9 ps, so the margin that repair
 sees is still not kept through routing.
 
+Run r29 (runs/r29_trunks_kept.rst) moves the skew stage before the hold
+round and keeps the clock trunks through the round's route: hold at FF
+came out at +8.0 ps on the final layout (setup +60.2 ps at 1,000 ps),
+against +12.0 ps in the round's repair. The kept trunks held their
+timing; the loss comes from one endpoint that repair read above its margin
+for a cause not yet found, and from one trunk that the router laid again.
+
 Still open (signoff/pending): the hold margin through routing and the
 drop-in fault's order in `make signoff`. CI (`.ci/run`) of commit bd8224a failed on the lock
 check: only the locked limits may set a port budget against the pins, so
