@@ -1,5 +1,5 @@
 r29: the hold round after the skew stage, with the clock trunks kept
-===================================================================
+====================================================================
 
 r29 is r28's clone brought to commit 4f7c87e. Two changes of order and
 routing (commits d535ee7 and 4f7c87e), both aimed at the hold margin that repair sees (signoff/pending,
