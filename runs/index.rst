@@ -290,10 +290,10 @@ Table
      - 3,668 hold buffers; SLVT 21.49%; clk_core insertion 326.6 ps, skew 76.8 ps
    * - r29
      - 4f7c87e
-     - r28's clone with the skew stage before the hold round and the round's route keeping the clock trunks (one trunk laid again after its first attempt stuck on five markers); hold at FF +8.0 ps against 12.0 in repair; sign-off below in runs/r29_trunks_kept.rst
+     - r28's clone with the skew stage before the hold round and the round's route keeping the clock trunks (one trunk laid again after its first attempt stuck on five markers); hold at FF +8.0 ps against 12.0 in repair; SIGNOFF FAIL on routing (34 spacing markers beside kept trunks) and faults (drop-in)sign-off below in runs/r29_trunks_kept.rst
      - +60.2
      - 0.0
      - +8.0
      - 0
-     - 0 (router)
+     - 0 (router), 34 (sign-off)
      - 114 hold buffers in the round; clk_core skew 76.9 ps before the round

@@ -100,10 +100,23 @@ Two causes, neither of them the kept trunks:
 * The worst endpoint read +8.0 ps on the layout before the round, got no
   buffer, and reads +8.0 ps after it, yet the round's repair ended with no
   endpoint under 12 ps. This is r28's unexplained case again (there the
-  ECO's repair left window_low_inverted[192]_reg at +5.2 ps). The repair
-  session reads both corners and the ECO's extraction; what it times at
-  that endpoint after repair_timing was not read, so the cause is not
-  found.
+  ECO's repair left window_low_inverted[192]_reg at +5.2 ps). A copy of the
+  round's script in a scratch folder, which stops before placement and
+  writes nothing, reported that endpoint at FF before and after
+  repair_timing (report_checks -path_delay min, full clock)::
+
+     before repair: current[297]_reg/QN  cap 5.43 fF  slew 34.74  delay 40.07  arrival 231.63  slack  7.96
+     after repair:  current[297]_reg/QN  cap 7.36 fF  slew 43.74  delay 44.11  arrival 235.80  slack 12.76
+
+  The clocks are the same. Repair buffered another load of the launching
+  net _057124_, so that net became a changed net, timed from placement
+  estimates instead of its extraction: 1.9 fF more, 4.2 ps more data delay,
+  and 0.6 ps less library hold time at the slower slew. Routed and
+  extracted, the net read its old delay again (hold_compare above: data
+  40.2 ps before and after), and the endpoint its +8.0 ps. The placement
+  estimate of a changed net overstates its load, and a sibling endpoint
+  that repair did not buffer then reads hold that the routed net does not
+  give.
 * Capture clocks of slice 1's reconstruction and line buffer registers
   came 2.0 to 2.5 ps later, with their data unchanged. The second attempt
   laid one trunk again, clknet_5_27_0_clk_core_root; whether these sinks
@@ -119,7 +132,42 @@ The routed hold margin at FF is +8.0 ps (r28 +6.3, r27 +3.7), against the
 12.0 ps that repair saw. The skew stage no longer costs any of it, and the
 trunks stay as laid but for the one that the router could not patch. The
 margin is still not kept, for the two causes above, so hold_margin stays in
-signoff/pending. The next attempt: time the repaired layout at FF in a
-session of its own before routing, and buffer any endpoint under the margin
-there (insert_buffer -load_pins with a delay cell), and read which sinks
-the relaid trunk drives.
+signoff/pending. The next attempt: after repair, route the changed nets
+globally and time them from those routes rather than from placement, and
+repair hold again there, so that an endpoint beside a buffered one is read
+at its own load; and read which sinks the relaid trunk drives.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_ARGS=--record`` in the clone at 4f7c87e (the sign-off
+target built the physical views first)::
+
+   FAIL  routing      5 of 7 items passed, 1625 s
+           fail rules/Metal_Spacing/M5: 28 ...: _001957_ and clknet_8_69_0_clk_core_root at 31.908 106.692 um, ...
+           fail rules/Metal_Spacing/M6: 6 ...: clknet_8_112_0_clk_core_root and net10128 at 79.974 133.104 um, ...
+   FAIL  faults       3 of 4 items passed, 123 s
+           fail moved_pin: the command exited with 0 and did not print 'DROPIN FAIL'
+           note: the project is over 3 GB, so its copies lack 87 built files of over 1 MB; a fault's needs = [paths] adds some
+   figures: ... wire_length_um=5.4544e+05 power_mw=104.46 ... setup_slack_ns=0.060248 hold_slack_ns=0.007989 ...
+   SIGNOFF FAIL vdcm_decoder (not signed off): 27 passed; failed: routing, faults
+
+Every other check passed, slack, clocks, drc, lvs, ir and power among them.
+
+* routing: 34 spacing markers on M5 and M6, each between a kept clock
+  trunk and a signal net that the round's route laid beside it, which is
+  r25's fault again (runs/r26_trunk_layers.rst): the router holds new wires
+  to less than the wide shapes' spacing where it did not lay those shapes
+  itself, and counted no violation. Keeping the trunks as they are is
+  therefore not enough: the changed nets must be held off them at the
+  spacing table's 0.072 um, which the flow does not do yet. r29 is not a
+  signed-off layout; r27 stays the signed-off one.
+* faults: the drop-in fault failed again although the sign-off target now
+  builds the views first. The command's note gives the cause: the fault
+  runs in a copy of the project that leaves out built files over 1 MB, the
+  abstract and netlists among them, so make check-dropin built them again
+  in the copy over the damage. The fault entry must name those files in
+  its needs list. This was read from the note and not yet tried.
+
+runs/signoff.csv was not taken from this run. make views and the
+``--release`` run were not run on r29.

@@ -78,9 +78,11 @@ sees is still not kept through routing.
 Run r29 (runs/r29_trunks_kept.rst) moves the skew stage before the hold
 round and keeps the clock trunks through the round's route: hold at FF
 came out at +8.0 ps on the final layout (setup +60.2 ps at 1,000 ps),
-against +12.0 ps in the round's repair. The kept trunks held their
-timing; the loss comes from one endpoint that repair read above its margin
-for a cause not yet found, and from one trunk that the router laid again.
+against +12.0 ps in the round's repair, and its sign-off gave SIGNOFF FAIL
+on routing (34 spacing markers between kept trunks and relaid signal nets)
+and on the drop-in fault (run in a copy without the built views). The loss
+of hold comes from the placement estimate of nets that repair changed, and
+from one trunk that the router laid again. r27 stays the signed-off layout.
 
 Still open (signoff/pending): the hold margin through routing and the
 drop-in fault's order in `make signoff`. CI (`.ci/run`) of commit bd8224a failed on the lock
