@@ -84,15 +84,17 @@ eco: $(BUILD_DIR)/5_2_eco.odb
 # moved capture clocks of clk_core by up to 6.8 ps. This round repairs hold
 # again on the ECO's extraction, where every net is timed as laid, with the
 # skew stage's threshold swaps already made, so that it sees the clock
-# arrivals of the final layout. Its route (flow/hold_route.tcl) keeps the
-# trunks' wires, which in run r28 it laid again at a cost of 4.6 ps.
+# arrivals of the final layout. Its route is the ECO's, which lays the
+# trunks again: run r29 kept them (a route script of its own, removed since)
+# and the sign-off found 34 spacing markers between kept trunks and relaid
+# signal nets.
 $(BUILD_DIR)/hold.stamp: $(BUILD_DIR)/5_3_skew.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_3_skew.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/hold_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_3_skew.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/hold.stamp
 	@rm -f $(addprefix $(BUILD_DIR)/5_4_hold_,placed.odb failed.odb changes.txt routing.txt)
 	$(call eco_session,,flow/eco_hold.tcl,$(BUILD_DIR)/hold.log,3600)
-	$(call eco_route,5_4_hold,hold_route,flow/hold_route.tcl)
+	$(call eco_route,5_4_hold,hold_route,flow/eco_route.tcl)
 	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_4_hold.odb EXTRACT_SPEF=$(BUILD_DIR)/5_4_hold.spef,flow/extract.tcl,$(BUILD_DIR)/hold_extract.log,1800)
 	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_4_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_4_hold.spef TIMING_SDC=$(BUILD_DIR)/5_4_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_4_hold_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_SS.log,1800)
 	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_4_hold.odb TIMING_SPEF=$(BUILD_DIR)/5_4_hold.spef TIMING_SDC=$(BUILD_DIR)/5_4_hold.sdc TIMING_REPORT=$(BUILD_DIR)/5_4_hold_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/hold_timing_after_FF.log,1800)

@@ -171,3 +171,12 @@ Every other check passed, slack, clocks, drc, lvs, ir and power among them.
 
 runs/signoff.csv was not taken from this run. make views and the
 ``--release`` run were not run on r29.
+
+After the run
+-------------
+
+The committed flow no longer keeps the trunks: the hold round routes with
+the ECO's route script again, which clears and lays the trunks, as in r28,
+whose sign-off found no routing marker, and flow/hold_route.tcl (commits
+d535ee7 and 4f7c87e) is removed. The skew stage stays before the round.
+That combination has not been run.

@@ -220,7 +220,7 @@ The project needs these installed tools, and uses each where it lies:
 | `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement without the SLVT rule (8 threads, `PLACE_SLVT_RULE=0`), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
 | `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
 | `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes incrementally, clearing the nets of any instance where the router stops on DRT-1231 and routing every net again only in the last of `ECO_ROUTE_ATTEMPTS` (5); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/eco_report.txt` |
-| `make hold` | the hold round, after the ECO and the skew stage's threshold swaps: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where every net, the clock trunks included, is timed as laid, and routes the buffers incrementally with the clock trunks kept as laid (flow/hold_route.tcl); its report, with the count of nets and of trunks that the route laid again, is `build/vdcm_decoder/hold_summary.txt` |
+| `make hold` | the hold round, after the ECO and the skew stage's threshold swaps: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where every net, the clock trunks included, is timed as laid, and routes the buffers with the ECO's route, which lays the clock trunks again (run r29 kept them, and the sign-off found spacing markers beside them); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/hold_summary.txt` |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
