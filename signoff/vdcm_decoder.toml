@@ -289,8 +289,14 @@ patch = "tests/faults/unreset_link_pointer.patch"
 command = "make xcheck"
 says = "XCHECK FAIL"
 
+# A project of over 3 GB is copied without its built files of over 1 MB unless a fault needs them: without
+# the final database and the views, make check-dropin would build the abstract again over the damage
+# (run r29).
 [[fault]]
 name = "moved_pin"
 build = "python3 tests/faults/move_pin.py"
 command = "make check-dropin"
 says = "DROPIN FAIL"
+needs = ["build/vdcm_decoder/6_final.odb", "build/vdcm_decoder/views/vdcm_decoder.lef",
+  "build/vdcm_decoder/views/vdcm_decoder_pins.csv", "build/vdcm_decoder/views/vdcm_decoder.v",
+  "build/vdcm_decoder/views/vdcm_decoder_physical.v"]
