@@ -5,7 +5,7 @@ export ROUTE_THREADS ?= 8
 export DETAIL_ROUTE_THREADS ?= 14
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: cts grt route finish
+.PHONY: cts grt route hold-vt finish
 
 # Clock trees, timing repair at both corners
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
@@ -52,8 +52,19 @@ $(BUILD_DIR)/5_3_skew.odb: $(BUILD_DIR)/skew.stamp
 	$(call openroad_stage,flow/skew_vt.tcl,$(BUILD_DIR)/skew.log,1800)
 	@grep -E '^Skew (before|after)' $(BUILD_DIR)/skew.log
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_4_hold.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_4_hold.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+# Hold margin by threshold swaps on the hold round's routed layout (no wire changes), so that the margin
+# that repair reads is the routed layout's (run r30)
+HOLD_VT_MAX_SWAPS ?= 2000
+export HOLD_VT_MAX_SWAPS
+$(BUILD_DIR)/hold_vt.stamp: $(BUILD_DIR)/5_4_hold.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_4_hold.odb $(BUILD_DIR)/5_4_hold.spef $(BUILD_DIR)/5_4_hold.sdc flow/hold_vt.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_VT_MAX_SWAPS=$(HOLD_VT_MAX_SWAPS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_5_hold_vt.odb: $(BUILD_DIR)/hold_vt.stamp
+	$(call openroad_stage,flow/hold_vt.tcl,$(BUILD_DIR)/hold_vt.log,3600)
+	@cat $(BUILD_DIR)/5_5_hold_vt_swaps.txt
+
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_5_hold_vt.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_5_hold_vt.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)
@@ -70,5 +81,7 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	timeout 1800 klayout -zz -r flow/gds.py -rd build=$(BUILD_DIR) -rd platform=$(PLATFORM_DIR) -rd design=$(DESIGN) \
 	  > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 	@grep -E '^gds: ' $(BUILD_DIR)/gds.log
+
+hold-vt: $(BUILD_DIR)/5_5_hold_vt.odb
 
 finish: $(BUILD_DIR)/6_final.gds
