@@ -48,23 +48,34 @@ export SKEW_TARGET_PS
 $(BUILD_DIR)/skew.stamp: $(BUILD_DIR)/5_2_eco.odb FORCE
 	$(call stamp,$@,$(BUILD_DIR)/5_2_eco.odb $(BUILD_DIR)/5_2_eco.spef $(SDC_FILES) flow/skew_vt.tcl,SKEW_TARGET_PS=$(SKEW_TARGET_PS) $(OPENROAD_VERSION))
 
+$(BUILD_DIR)/5_3_skew.odb: export SKEW_STAGE = 5_3_skew
 $(BUILD_DIR)/5_3_skew.odb: $(BUILD_DIR)/skew.stamp
 	$(call openroad_stage,flow/skew_vt.tcl,$(BUILD_DIR)/skew.log,1800)
 	@grep -E '^Skew (before|after)' $(BUILD_DIR)/skew.log
 
-# Hold margin by threshold swaps on the hold round's routed layout (no wire changes), so that the margin
-# that repair reads is the routed layout's (run r30)
+# The same swaps again after the hold round, whose route lays the clock trunks again (run r30: 80.7 ps of
+# skew after it)
+$(BUILD_DIR)/skew_hold.stamp: $(BUILD_DIR)/5_4_hold.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_4_hold.odb $(BUILD_DIR)/5_4_hold.spef $(SDC_FILES) flow/skew_vt.tcl,SKEW_TARGET_PS=$(SKEW_TARGET_PS) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_5_skew.odb: export SKEW_STAGE = 5_5_skew
+$(BUILD_DIR)/5_5_skew.odb: $(BUILD_DIR)/skew_hold.stamp
+	$(call openroad_stage,flow/skew_vt.tcl,$(BUILD_DIR)/skew_hold.log,1800)
+	@grep -E '^Skew (before|after)' $(BUILD_DIR)/skew_hold.log
+
+# Hold margin by threshold swaps on the hold round's routed layout after its skew swaps (no wire
+# changes), so that the margin that repair reads is the routed layout's (run r30)
 HOLD_VT_MAX_SWAPS ?= 2000
 export HOLD_VT_MAX_SWAPS
-$(BUILD_DIR)/hold_vt.stamp: $(BUILD_DIR)/5_4_hold.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_4_hold.odb $(BUILD_DIR)/5_4_hold.spef $(BUILD_DIR)/5_4_hold.sdc flow/hold_vt.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_VT_MAX_SWAPS=$(HOLD_VT_MAX_SWAPS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+$(BUILD_DIR)/hold_vt.stamp: $(BUILD_DIR)/5_5_skew.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_5_skew.odb $(BUILD_DIR)/5_4_hold.spef $(BUILD_DIR)/5_4_hold.sdc flow/hold_vt.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) HOLD_VT_MAX_SWAPS=$(HOLD_VT_MAX_SWAPS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
-$(BUILD_DIR)/5_5_hold_vt.odb: $(BUILD_DIR)/hold_vt.stamp
+$(BUILD_DIR)/5_6_hold_vt.odb: $(BUILD_DIR)/hold_vt.stamp
 	$(call openroad_stage,flow/hold_vt.tcl,$(BUILD_DIR)/hold_vt.log,3600)
-	@cat $(BUILD_DIR)/5_5_hold_vt_swaps.txt
+	@cat $(BUILD_DIR)/5_6_hold_vt_swaps.txt
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_5_hold_vt.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_5_hold_vt.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_6_hold_vt.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_6_hold_vt.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)
@@ -82,6 +93,6 @@ $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	  > $(BUILD_DIR)/gds.log 2>&1 || { tail -20 $(BUILD_DIR)/gds.log; exit 1; }
 	@grep -E '^gds: ' $(BUILD_DIR)/gds.log
 
-hold-vt: $(BUILD_DIR)/5_5_hold_vt.odb
+hold-vt: $(BUILD_DIR)/5_6_hold_vt.odb
 
 finish: $(BUILD_DIR)/6_final.gds

@@ -4,10 +4,10 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Read the routed database after the ECO, the skew stage's swaps, the hold round and its threshold swaps
+# Read the routed database after the ECO, the skew stage's swaps, the hold round, and the threshold swaps for skew and hold after it
 # Nothing here is timed, so no library is read. Timing of the extracted
 # layout follows in final_timing.tcl, one corner a session.
-read_db $build/5_5_hold_vt.odb
+read_db $build/5_6_hold_vt.odb
 set block [ord::get_db_block]
 
 # Rename nets that share an instance's name

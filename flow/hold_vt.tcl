@@ -8,8 +8,9 @@
 # changed nets from their global routes as well, which read 10% over the
 # placement estimates (177.9 against 161.3 fF on 226 nets), and its hold
 # round's routed layout read +7.4 ps against 12.0 ps in repair. This stage works on
-# the hold round's extracted layout, where every net is timed as laid, and
-# nothing is routed after it: each endpoint under the margin at FF or SS
+# the hold round's extracted layout after the second skew stage's clock
+# driver swaps (5_5_skew.odb, with the round's extraction, since no wire
+# changed), where every net is timed as laid, and nothing is routed after it: each endpoint under the margin at FF or SS
 # gets data-path cells of its worst hold path swapped to their RVT twin,
 # hold buffers first, then the other cells from the endpoint back. A twin
 # has the same footprint and pins, so no wire changes, and the margin that
@@ -24,7 +25,7 @@ set setup_margin $::env(ECO_SETUP_MARGIN_PS)
 set max_swaps $::env(HOLD_VT_MAX_SWAPS)
 set_thread_count $::env(NUM_THREADS)
 
-foreach file [list $build/5_4_hold.odb $build/5_4_hold.spef $build/5_4_hold.sdc] {
+foreach file [list $build/5_5_skew.odb $build/5_4_hold.spef $build/5_4_hold.sdc] {
   if {![file exists $file]} {
     puts "Error: $file is missing"
     exit 1
@@ -45,7 +46,7 @@ foreach {corner name} {slow SS fast FF} {
     read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
   }
 }
-read_db $build/5_4_hold.odb
+read_db $build/5_5_skew.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -146,8 +147,8 @@ proc candidates {endpoint scene} {
   return [concat $buffers $others]
 }
 
-set report [open $build/5_5_hold_vt_swaps.txt w]
-puts $report "Threshold swaps for hold (flow/hold_vt.tcl) on the hold round's extracted layout, margin $hold_margin ps,"
+set report [open $build/5_6_hold_vt_swaps.txt w]
+puts $report "Threshold swaps for hold (flow/hold_vt.tcl) on the hold round's extracted layout after its skew swaps, margin $hold_margin ps,"
 puts $report "setup kept at $setup_margin ps through each swapped cell at SS, lane ports left out"
 proc report_state {label} {
   set line [format "  %-28s setup SS %7.1f ps  hold FF %7.1f ps (%d under %s ps)  hold SS %7.1f ps (%d)  slew %d" $label \
@@ -156,45 +157,61 @@ proc report_state {label} {
   puts $line
   puts $::report $line
 }
-report_state "hold round, routed"
+report_state "hold round and skew swaps"
 
+# Sweep the endpoints until none is left under the margin or a sweep swaps nothing
+# A swapped flop loads its clock net a little differently, which can move a
+# neighbour's capture clock after its endpoint was done, so a second sweep
+# looks again.
 set swapped 0
 set tried 0
 set kinds [dict create]
-set left {}
 set slew_before [sta::max_slew_violation_count]
-foreach scene {fast slow} {
-  foreach row [short_endpoints $scene] {
-    set endpoint [lindex $row 1]
-    set done {}
-    while {[endpoint_slack $endpoint $scene] < $hold_margin && $swapped < $max_swaps} {
-      set choice ""
-      foreach candidate [candidates $endpoint $scene] {
-        if {[lindex $candidate 1] ni $done} {
-          set choice $candidate
+for {set sweep 1} {$sweep <= 3} {incr sweep} {
+  set swapped_before $swapped
+  foreach scene {fast slow} {
+    foreach row [short_endpoints $scene] {
+      set endpoint [lindex $row 1]
+      set done {}
+      while {[endpoint_slack $endpoint $scene] < $hold_margin && $swapped < $max_swaps} {
+        set choice ""
+        foreach candidate [candidates $endpoint $scene] {
+          if {[lindex $candidate 1] ni $done} {
+            set choice $candidate
+            break
+          }
+        }
+        if {$choice eq ""} {
           break
         }
+        lassign $choice inst pin
+        lappend done $pin
+        set from [[$inst getMaster] getName]
+        regsub {_(L|SL)$} $from {_R} to
+        incr tried
+        $inst swapMaster [$db findMaster $to]
+        if {[setup_through $pin] < $setup_margin || [sta::max_slew_violation_count] > $slew_before} {
+          $inst swapMaster [$db findMaster $from]
+          continue
+        }
+        incr swapped
+        regsub {_ASAP7_75t_(L|SL)$} $from {} kind
+        dict incr kinds "$kind [regsub {^.*_} $from {}] to R"
       }
-      if {$choice eq ""} {
-        break
-      }
-      lassign $choice inst pin
-      lappend done $pin
-      set from [[$inst getMaster] getName]
-      regsub {_(L|SL)$} $from {_R} to
-      incr tried
-      $inst swapMaster [$db findMaster $to]
-      if {[setup_through $pin] < $setup_margin || [sta::max_slew_violation_count] > $slew_before} {
-        $inst swapMaster [$db findMaster $from]
-        continue
-      }
-      incr swapped
-      regsub {_ASAP7_75t_(L|SL)$} $from {} kind
-      dict incr kinds "$kind [regsub {^.*_} $from {}] to R"
     }
-    set slack [endpoint_slack $endpoint $scene]
-    if {$slack < $hold_margin} {
-      lappend left [format "%s at %s: %.1f ps" $endpoint [expr {$scene eq "fast" ? "FF" : "SS"}] $slack]
+  }
+  puts "Sweep $sweep: [expr {$swapped - $swapped_before}] swaps"
+  if {$swapped == $swapped_before} {
+    break
+  }
+}
+
+# Endpoints left under the margin
+set left {}
+foreach {scene label} {fast FF slow SS} {
+  foreach row [short_endpoints $scene] {
+    if {[lindex $row 0] < $hold_margin} {
+      lappend left [format "%s at %s: %.2f ps" [lindex $row 1] $label [lindex $row 0]]
     }
   }
 }
@@ -211,5 +228,5 @@ foreach line $left {
 close $report
 puts "Hold swaps kept $swapped of $tried tried, endpoints left under $hold_margin ps: [llength $left]"
 
-write_db $build/5_5_hold_vt.odb
-file copy -force $build/5_4_hold.sdc $build/5_5_hold_vt.sdc
+write_db $build/5_6_hold_vt.odb
+file copy -force $build/5_4_hold.sdc $build/5_6_hold_vt.sdc

@@ -17,6 +17,12 @@
 set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set target_skew $::env(SKEW_TARGET_PS)
+# The stage runs twice: on the ECO's layout (SKEW_STAGE 5_3_skew, from
+# 5_2_eco) and on the hold round's (5_5_skew, from 5_4_hold), whose route lays
+# the clock trunks again; run r30's round moved the latest clk_core sink
+# from 322.8 to 326.6 ps and left 80.7 ps of skew by the project's check.
+set stage $::env(SKEW_STAGE)
+set source [dict get {5_3_skew 5_2_eco 5_5_skew 5_4_hold} $stage]
 set_thread_count $::env(NUM_THREADS)
 
 suppress_message STA 1212
@@ -29,7 +35,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram7_256x256 fakeregfile_128x64} {
   read_liberty $platform/lib/NLDM/$macro.lib
 }
-read_db $build/5_2_eco.odb
+read_db $build/$source.odb
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 foreach sdc $::env(SDC_FILES) { read_sdc $sdc }
@@ -46,7 +52,7 @@ foreach net [$block getNets] {
     $net rename $new_name
   }
 }
-read_spef $build/5_2_eco.spef
+read_spef $build/$source.spef
 
 # Clock pins of clk_core's sinks, flops and macros, by arrival at SS
 proc clk_core_sinks {} {
@@ -105,8 +111,8 @@ foreach row $rows {
     }
   }
 }
-set report [open $build/5_3_skew_swaps.txt w]
-puts $report "Threshold swaps for clk_core skew (flow/skew_vt.tcl), target $target_skew ps at SS"
+set report [open $build/${stage}_swaps.txt w]
+puts $report "Threshold swaps for clk_core skew (flow/skew_vt.tcl) on $source.odb, target $target_skew ps at SS"
 set swapped 0
 dict for {name count} $drivers {
   set inst [$block findInst $name]
@@ -130,4 +136,4 @@ puts $report $line
 close $report
 
 # The nets renamed above keep their new names, as the finish stage would give them.
-write_db $build/5_3_skew.odb
+write_db $build/$stage.odb
