@@ -102,7 +102,16 @@ puts "High-fanout nets split with $split_count buffers"
 step_time "initial placement and net splitting"
 
 # Place globally, timing and routability driven
-global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
+# CI places without both modes (PLACE_GP_DRIVEN=0): they took 315 of the 418 s
+# of CI's placement at 8 threads (commit 39c5256), and CI's floorplan and
+# scan check reads the outline, pins, macros, supplies and the chains that
+# stitching lays by location, none of which the two modes decide.
+if {$::env(PLACE_GP_DRIVEN)} {
+  global_placement -skip_initial_place -timing_driven -routability_driven -density 0.60
+} else {
+  global_placement -skip_initial_place -density 0.60
+  puts "Global placement: neither timing nor routability driven (PLACE_GP_DRIVEN=0)"
+}
 step_time "global placement"
 
 # Stitch the scan chains

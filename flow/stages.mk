@@ -37,10 +37,11 @@ $(BUILD_DIR)/2_pdn.odb: $(BUILD_DIR)/pdn.stamp
 pdn: $(BUILD_DIR)/2_pdn.odb
 
 # Placement, scan stitching, repair and the placed timing
-# CI places with PLACE_SLVT_RULE=0 (see place.tcl).
+# CI places with PLACE_SLVT_RULE=0 and PLACE_GP_DRIVEN=0 (see place.tcl).
 export PLACE_SLVT_RULE ?= 1
+export PLACE_GP_DRIVEN ?= 1
 $(BUILD_DIR)/place.stamp: $(BUILD_DIR)/2_pdn.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/2_pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/slvt_rule.tcl,PLACE_SLVT_RULE=$(PLACE_SLVT_RULE) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/2_pdn.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/slvt_rule.tcl,PLACE_SLVT_RULE=$(PLACE_SLVT_RULE) PLACE_GP_DRIVEN=$(PLACE_GP_DRIVEN) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/3_place.odb: $(BUILD_DIR)/place.stamp
 	$(call openroad_stage,flow/place.tcl,$(BUILD_DIR)/place.log,3600)
