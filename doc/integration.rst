@@ -430,15 +430,18 @@ SLVT rule and repair at the new period, a clock tree rebuilt for the
 prediction loop's gates (runs/r25_tree_1g.rst), clock trunks routed on M5
 to M7 (runs/r26_trunk_layers.rst) and a stage after the ECO that delays the
 earliest clk_core branches by threshold swaps (runs/r27_skew_stage.rst).
-The sign-off of r27 passes in every mode and corner, with clk_core's
-insertion delay at 322.8 ps and its skew at 76.9 ps by the project's check.
-The figures of the other sections are still those of release 1.0's layout,
-r20, except where this section gives release 1.1's (runs/index.rst gives
-r27's).
+Release 1.1's layout is run r30 (runs/r30_hold_margin_stage.rst), which adds
+a hold round after the ECO, the skew stage again after it, and a last
+repair that swaps cells to RVT for hold without moving a wire. The
+sign-off of r30 passes in every mode and corner, with clk_core's insertion
+delay at 326.6 ps, its skew at 76.8 ps by the project's check, and hold at
++12.0 ps at FF. The figures of the other sections are still those of
+release 1.0's layout, r20, except where this section gives release 1.1's
+(runs/index.rst gives r30's).
 
-What the faster grade costs, read on r26 (r27 differs by 25 threshold swaps
-of clock drivers) against release 1.0's r20 (power on the workload at TT
-from the sign-off's power check):
+What the faster grade costs, read on r30 against release 1.0's r20 (power
+on the workload at TT from the sign-off's power check, in each grade's
+mode and at its period):
 
 .. list-table::
    :header-rows: 1
@@ -446,41 +449,53 @@ from the sign-off's power check):
 
    * - Figure
      - r20, 850 MHz
-     - r26, 850 MHz
-     - r26, 1.0 GHz
+     - r30, 850 MHz
+     - r30, 1.0 GHz
    * - Power on the workload
      - 92.55 mW
-     - 97.27 mW
+     - 97.26 mW
      - 104.45 mW
    * - Of it in the macros
      - 72.55 mW
      - 72.55 mW
      - 77.38 mW
+   * - Of it in the clock
+     - not recorded
+     - 12.61 mW
+     - 14.61 mW
    * - Leakage
      - not recorded
      - 1.33 mW
-     - 1.34 mW
+     - 1.33 mW
    * - SLVT share of the cells
      - 8.50%
-     - 21.60%
-     - 21.60%
-   * - Hold buffers
-     - 2,769
-     - 3,554
-     - 3,554
+     - 21.53%
+     - 21.53%
+   * - Hold buffer cells (HB)
+     - 2,769 hold buffers
+     - 3,443
+     - 3,443
+   * - Cells swapped to RVT after the last route
+     - none
+     - 117: 56 clock drivers for skew, 61 data-path cells and flops for hold
+     - the same
    * - Placed cells
      - 67,851
-     - 70,175
-     - 70,175
+     - 70,289
+     - 70,289
 
-Both r26 columns are one layout. Choosing the 850 MHz grade on it costs
-4.72 mW over release 1.0's layout on the same workload, all of it outside
-the macros, which draw 72.55 mW in both; release 1.0's leakage was not
-recorded, so its share of that is not known. The 1.0 GHz grade draws
-7.18 mW more again: 4.83 mW in the macros and 2.00 mW in the clock, which
-switch 17.6% more often. Leakage at TT is 1.33 to 1.34 mW in either grade.
-clk_core's insertion delay on r26 is
-322.8 ps, against 345.6 ps on release 1.0.
+Both r30 columns are one layout. Choosing the 850 MHz grade on it costs
+4.71 mW over release 1.0's layout on the same workload, all of it outside
+the macros, which draw 72.55 mW in both. The 1.0 GHz grade draws 7.19 mW
+more again: 4.83 mW in the macros and 2.00 mW in the clock, which switch
+17.6% more often. Leakage at TT is 1.33 mW in either grade. The 850 MHz
+figures come from the power check alone in ``func``
+(``signoff run signoff/vdcm_decoder.toml --only power -D power_mode=func
+-D power_workload=test=workload``) on the same layout. The SLVT share, which
+the 1.0 GHz grade needs on its long paths, is most of the leakage that
+release 1.0 did not have; release 1.0's leakage was not recorded, so the
+difference is not known. clk_core's insertion delay on r30 is 326.6 ps,
+against 345.6 ps on release 1.0.
 
 
 Port budgets

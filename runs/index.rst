@@ -272,7 +272,7 @@ Table
      - 70,175 placed cells; 1,229 hold buffers in the ECO; SLVT 21.60%; clk_core insertion 322.8 ps
    * - r27
      - 762845b
-     - r26 with the skew stage after the ECO (25 clock drivers from SLVT to RVT, no wire change); SIGNOFF PASS in func, func_1g and shift (29 checks, WNS at 1,000 ps), every project check passes: release 1.1
+     - r26 with the skew stage after the ECO (25 clock drivers from SLVT to RVT, no wire change); SIGNOFF PASS in func, func_1g and shift (29 checks, WNS at 1,000 ps), every project check passes; the first layout signed off in both grades (hold +3.7 ps at FF)
      - +60.7
      - 0.0
      - +3.7
@@ -290,10 +290,19 @@ Table
      - 3,668 hold buffers; SLVT 21.49%; clk_core insertion 326.6 ps, skew 76.8 ps
    * - r29
      - 4f7c87e
-     - r28's clone with the skew stage before the hold round and the round's route keeping the clock trunks (one trunk laid again after its first attempt stuck on five markers); hold at FF +8.0 ps against 12.0 in repair; SIGNOFF FAIL on routing (34 spacing markers beside kept trunks) and faults (drop-in)sign-off below in runs/r29_trunks_kept.rst
+     - r28's clone with the skew stage before the hold round and the round's route keeping the clock trunks (one trunk laid again after its first attempt stuck on five markers); hold at FF +8.0 ps against 12.0 in repair; SIGNOFF FAIL on routing (34 spacing markers beside kept trunks) and faults (drop-in); sign-off below in runs/r29_trunks_kept.rst
      - +60.2
      - 0.0
      - +8.0
      - 0
      - 0 (router), 34 (sign-off)
      - 114 hold buffers in the round; clk_core skew 76.9 ps before the round
+   * - r30
+     - 39c5256
+     - fresh clone from 12b3783, brought to 39c5256 stage by stage; the hold round times changed nets from global routes (+7.4 ps routed against 12.0 in repair), then the skew stage again (31 swaps, 76.8 ps) and threshold swaps for hold after the last route (61 cells, 48 flops): SIGNOFF PASS in func, func_1g and shift (28 checks), every project check passes: release 1.1 (runs/r30_hold_margin_stage.rst)
+     - +60.8
+     - 0.0
+     - +12.0
+     - 0
+     - 0 (sign-off and router)
+     - 70,289 placed cells; SLVT 21.53%; clk_core insertion 326.6 ps, skew 76.8 ps

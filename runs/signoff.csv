@@ -5,10 +5,10 @@ vdcm_decoder,core_area_um2,44043.7
 vdcm_decoder,die_area_um2,45927.7
 vdcm_decoder,excepted_endpoints,3722
 vdcm_decoder,exceptions,32
-vdcm_decoder,hold_slack_ns,0.006295
+vdcm_decoder,hold_slack_ns,0.012006
 vdcm_decoder,max_delays_ns,2.176
 vdcm_decoder,period_ns,1.176
-vdcm_decoder,power_mw,104.447
+vdcm_decoder,power_mw,104.446
 vdcm_decoder,setup_slack_ns,0.060782
 vdcm_decoder,synth_cells,63885
 vdcm_decoder,timed_endpoints,118395

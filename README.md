@@ -5,8 +5,8 @@ controller. It takes a compressed picture from the link receiver on a 64-bit
 valid/ready port, decodes it as two slices of 1,920 pixels with four substream
 decoders per slice, and sends 30-bit RGB pixels to the TX PHY on four lanes
 with forwarded clocks. It is one flat ASAP7 block with its core at 850 MHz
-(release 1.0; the 1.0 GHz grade of release 1.1 is signed off on a new layout
-of the same outline and pins, run r27, with two items of its plan open),
+(release 1.0) and at 1.0 GHz (release 1.1, on a new layout of the same
+outline and pins that is signed off in both grades, run r30), with
 about 70,000 placed cells and eight SRAM macros, taken from SystemVerilog RTL
 to layout by the project's own Yosys and OpenROAD scripts under make. The
 coding follows the structure of VESA VDC-M, but the decoder is not claimed to
@@ -37,65 +37,62 @@ eed0b28 and run `make signoff`.
 
 **Release 1.1**, a 1.0 GHz speed grade of clk_core (mode `func_1g`) on the
 same outline, pins, supply pins and M7 reservation, signed off beside the
-850 MHz grade: the layout of run r27 (runs/r27_skew_stage.rst) is **signed
-off** in both grades. Release 1.1 itself is not declared yet, because two
-items of its plan stay open (below, and signoff/pending). The flow implements against `func_1g` from the floorplan on. Release
-1.0's layout misses 1,000 ps by 57 ps on 168 endpoints, all long chains of
-LVT cells (r23). Run r26 (runs/r26_trunk_layers.rst) is `make` from a fresh
-clone with an empty build folder, with the clock trunks on M5 to M7 and the
-ECO's route laying the trunks again; r27 is the same clone brought to
-commit 762845b, whose new stage after the ECO swaps 25 clock drivers of the
-earliest clk_core branches from SLVT to RVT (no wire change), and make ran
-that stage and the ones after it. make at 762845b in that clone then had
-nothing to rebuild. `make signoff SIGNOFF_ARGS=--record` at 762845b gave
-**SIGNOFF PASS** in `func`, `func_1g` and `shift` at SS, TT and FF (29
-checks passed, the lock among them), and every project check passed on the
-same layout: setup +60.7 ps at SS at 1,000 ps (+236.7 ps on clk_core at
-1,176 ps), hold +3.7 ps at FF, clock slew 53.9 ps at TT, 21.56% SLVT,
-clk_core insertion 322.8 ps and skew 76.9 ps (check), no routing marker.
-`make views` built and read back all 19 views, both grades' Liberty and SDC
-among them, and the drop-in check passed.
-`signoff run signoff/vdcm_decoder.toml --release` on the same layout then
-gave **SIGNOFF PASS** with 30 checks (the record among them, against
-runs/signoff.csv of the sign-off run).
+850 MHz grade, is the layout of run r30 (runs/r30_hold_margin_stage.rst),
+release commit named below. r30 is `make` in a fresh clone with an empty
+build folder, started at commit 12b3783 and brought to commit 39c5256 by
+pulls made before make reached each changed stage, so that every stage ran
+once from committed files. At 1a78574 make in that clone placed again,
+because the placement's input stamp names a new CI setting, wrote the same
+placed database byte for byte, and so ran no later stage; `make views` had
+nothing to rebuild. `make signoff SIGNOFF_ARGS=--record` at 39c5256 gave
+**SIGNOFF PASS** in `func`, `func_1g` and `shift` at SS, TT and FF (28
+checks passed; the lock is not judged in a clone without locked files beside
+it, and passed in the project's checkout, `signoff run ... --only lock`), and
+every project check passed on the same layout: setup +60.8 ps at SS at
+1,000 ps (+236.8 ps on clk_core at 1,176 ps), hold +12.0 ps at FF, clock
+slew 53.9 ps at TT, 21.53% SLVT, clk_core insertion 326.6 ps and skew
+76.8 ps (check), no routing marker, and the drop-in check against release
+1.0. `make views` built and read back all 19 views, both grades' Liberty
+and SDC among them. `signoff run signoff/vdcm_decoder.toml --release` on
+the same layout then gave **SIGNOFF PASS** with 29 checks (the record among
+them, against runs/signoff.csv of the sign-off run). signoff/pending holds
+only what release 1.0 left open (mutant_survivors).
 
-r26, the layout before the skew stage, passed the sign-off (28 checks) but
-its clk_core skew read 81.2 ps against 80 by the project's check: the clock
-trunks on M5 to M7 took the latest sink from 350.4 ps (r25) to 322.8 ps,
-and the line buffer macros, one stage below the tree like the flops, came
-4.6 ps after the latest flop.
+The flow implements against `func_1g` from the floorplan on. Release 1.0's
+layout misses 1,000 ps by 57 ps on 168 endpoints, all long chains of LVT
+cells (r23). r25 to r27 closed 1,000 ps with the SLVT rule by cone, the
+clock trunks on M5 to M7 and a stage that delays the earliest clk_core
+branches by threshold swaps; r27 was signed off in both grades with hold at
++3.7 ps at FF. r28 to r30 were the three attempts at keeping the hold margin
+that repair sees through routing: a hold round after the ECO (r28, +6.3 ps
+routed against 12.0 in repair), the skew stage before it with the trunks
+kept (r29, +8.0 ps, and 34 spacing markers beside the kept trunks), and
+r30, whose round times the changed nets from their global routes (+7.4 ps
+routed: those routes read 10% more load than placement) and then, after the
+last route, swaps cells of every endpoint under the margin to their RVT
+twins, which moves no wire: the routed hold margin is +12.0 ps, the margin
+that this last repair reads.
 
-Run r28 (runs/r28_hold_round.rst) adds a hold round after the ECO, which
-repairs hold again on the ECO's extraction: hold at FF rose from +3.7 to
-+6.3 ps on the final layout, setup stayed at +60.8 ps at 1,000 ps, and
-every project check passed, but its sign-off gave SIGNOFF FAIL on the
-drop-in check's fault alone (the views were built again over the damage;
-the sign-off target now builds them first, not run yet). r27 stays the
-signed-off layout. Each ECO route lays the 544 clock trunks again, which
-moves clk_core's arrivals at FF by up to 9 ps, so the margin that repair
-sees is still not kept through routing.
+The locked limits set the lane windows against the pins for `func` only,
+and only they may do so: the `func_1g` lane entries in
+signoff/vdcm_decoder.toml count their window from the mean clock arrival,
+and the project's lane check judges the window at the pins in both grades
+(runs/r26_trunk_layers.rst).
 
-Run r29 (runs/r29_trunks_kept.rst) moves the skew stage before the hold
-round and keeps the clock trunks through the round's route: hold at FF
-came out at +8.0 ps on the final layout (setup +60.2 ps at 1,000 ps),
-against +12.0 ps in the round's repair, and its sign-off gave SIGNOFF FAIL
-on routing (34 spacing markers between kept trunks and relaid signal nets)
-and on the drop-in fault (run in a copy without the built views). The loss
-of hold comes from the placement estimate of nets that repair changed, and
-from one trunk that the router laid again. r27 stays the signed-off layout.
-
-Still open (signoff/pending): the hold margin through routing and the
-drop-in fault's order in `make signoff`. CI (`.ci/run`) of commit bd8224a failed on the lock
-check: only the locked limits may set a port budget against the pins, so
-the `func_1g` lane entries now count theirs from the mean clock arrival
-(the locked `func` entries and the project's lane check judge the window at
-the pins; runs/r26_trunk_layers.rst). A CI run of commit b1d9698 here, in a fresh clone with an
-empty HOME at 4 threads beside other runs, passed design, bench, mutants and
-the early run (placement, exceptions, constrained, sdc); the lock was
-not judged in that clone, which had no locked files beside it, and passes
-in the project's checkout. CI now places without the SLVT rule, which took 754 s of the CI's
-placement: the CI run of commit 1e4e4cb passed in 1,169 s (19.5 minutes)
-against its 20-minute target, with 31 s to spare.
+CI (`.ci/run`) has a 20-minute target. The landing CI of commit 1e4e4cb
+passed in 1,169 s and that of 12b3783, with the same CI work, in 1,319 s,
+over the target. In a fresh clone at 39c5256 with an empty HOME, here, the
+three branches of `make ci` took 635 s (the flow through placement), 192 s
+(the sign-off checks) and 64 s (the metastability run and the mutant
+proofs), side by side: the flow is the long branch, and global placement
+took 315 s of its placement's 418 s. CI now places with global placement
+neither timing nor routability driven (`PLACE_GP_DRIVEN=0`), modes whose
+result neither the early run (constraints and taps) nor the floorplan and
+scan check judges: placement, the early
+run and the floorplan check then took 235 s in place of 510 s, and every
+check passed; `.ci/run` in a fresh clone at 1a78574 with an empty HOME
+passed in 363 s, here. The landing CI times the change on its own machine.
+The flow's own placement is unchanged.
 
 Closure took three routed layouts (runs/index.rst). r18 routed the
 re-stitched scan chains clean in seven iterations and met setup by 119 ps,
@@ -152,37 +149,36 @@ the first routed layout, is given for comparison. SS is 0.63 V and 100 C.
 | Scan shift and reset simulations | pass | pass | pass on all eight chains; four-state reset pass (check) |
 | CI time | 20 minutes | 29 minutes | 16.7 minutes (1,001 s), CI on commit c1cc426 |
 
-### Release 1.1, run r27
+### Release 1.1, run r30
 
-Figures of r27's sign-off run and of the project's checks on the same
-layout, for each grade where they differ; release 1.0's are in the table
-above. r26 differs from r27 only by the skew stage's 25 threshold swaps;
-its figures are in runs/r26_trunk_layers.rst, and r25's in
-runs/r25_tree_1g.rst.
+Figures of r30's sign-off run (`make signoff SIGNOFF_ARGS=--record` at
+39c5256) and of the project's checks on the same layout, for each grade
+where they differ; release 1.0's are in the table above, and r27's, the
+first layout signed off in both grades, in runs/r27_skew_stage.rst.
 
-| Target | Limit | r27, 850 MHz (`func`) | r27, 1.0 GHz (`func_1g`) |
+| Target | Limit | r30, 850 MHz (`func`) | r30, 1.0 GHz (`func_1g`) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in every mode at SS, TT and FF | SIGNOFF PASS (29 checks), from a clean checkout | the same run |
-| clk_core setup at SS | 0 ps slack | +236.7 ps on clk_core, +163.7 ps worst (a lane port) | +60.7 ps |
-| Hold, worst corner | 0 ps slack | +3.7 ps at FF, +26.6 ps at SS | +3.7 ps at FF, +26.6 ps at SS |
-| Lane window, SS and FF | +-700 ps at the pins | setup 163.7 to 182.1 ps, hold 124.4 to 126.4 ps at SS; setup 166.0 to 172.7 ps, hold 155.2 to 156.9 ps at FF (check) | the same: the lanes do not depend on clk_core |
-| Forwarded clock spread | 100 ps | 4.6 ps at SS, 5.5 ps at FF (check) | the same |
-| Skew per domain at SS | 80 ps | clk_core 76.9, clk_px 39.6, clk_link 31.3, clk_ring 8.2 ps (check) | the same |
-| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 322.8 ps, clk_px 150.6 ps (check) | the same |
+| Sign-off | SIGNOFF PASS in every mode at SS, TT and FF | SIGNOFF PASS (28 checks; the lock passed in the project's checkout) | the same run |
+| clk_core setup at SS | 0 ps slack | +236.8 ps | +60.8 ps |
+| Hold, worst corner | 0 ps slack | +12.0 ps at FF, +22.7 ps at SS | +12.0 ps at FF, +22.7 ps at SS |
+| Lane window, SS and FF | +-700 ps at the pins | setup 163.6 to 182.0 ps, hold 124.5 to 126.5 ps at SS; setup 165.8 to 172.5 ps, hold 155.5 to 157.1 ps at FF (check) | the same: the lanes do not depend on clk_core |
+| Forwarded clock spread | 100 ps | 4.5 ps at SS, 5.5 ps at FF (check) | the same |
+| Skew per domain at SS | 80 ps | clk_core 76.8, clk_px 38.7, clk_link 31.2, clk_ring 8.2 ps; worst gated branch 4.7 ps (check) | the same |
+| Insertion delay at SS | 350 ps on clk_core and clk_px | clk_core 326.6 ps, clk_px 149.6 ps (check) | the same |
 | Clock slew at TT | 60 ps | 53.9 ps | the same |
-| Hold buffers | about 5,000 | 3,554: 2,325 after the tree and global routing, 1,229 in the ECO | the same |
-| SLVT share | 35% of cells | 21.56% (check) | the same |
-| Routing | no violation | 0 (sign-off and router), 545,162 um of wire | the same |
-| Static IR drop | 2.5% per rail | judged in `func_1g` | 1.67% |
-| Power on the workload at TT | none set | 97.27 mW at 1.176 ns on r26, 72.55 mW of it in the macros, 1.33 mW leakage (not run again on r27) | 104.44 mW at 1.0 ns, 77.38 mW of it in the macros, 14.61 mW in the clock, 1.33 mW leakage |
-| Drop-in | release 1.0's outline, pins and M7 reservation | DROPIN PASS: outline, 257 pins with 303 shapes, the M7 reservation and the pin order equal release 1.0's (check) | the same layout |
-| Cells | 1.5 x 100,000 | 63,885 synthesized, 70,175 placed | the same |
+| Hold buffers | about 5,000 | 3,443 hold buffer cells (HB) in the final database, 114 of them from the hold round; 61 cells swapped to RVT for hold after the last route, 48 of them flops | the same |
+| SLVT share | 35% of cells | 21.53% (check) | the same |
+| Routing | no violation | 0 (sign-off and router), 545,464 um of wire | the same |
+| Static IR drop | 2.5% per rail | judged in `func_1g` | 1.70% (VSS), 1.58% (VDD) |
+| Power on the workload at TT | none set | 97.26 mW at 1.176 ns, 72.55 mW of it in the macros, 12.61 mW in the clock, 1.33 mW leakage (the power check alone in `func`, `-D power_mode=func -D power_workload=test=workload`) | 104.45 mW at 1.0 ns, 77.38 mW of it in the macros, 14.61 mW in the clock, 1.33 mW leakage |
+| Drop-in | release 1.0's outline, pins and M7 reservation | DROPIN PASS: outline, 257 pins with 303 shapes, 89 M7 obstructions around the reserved stripes and 303 rows of the pin order equal release 1.0's (check) | the same layout |
+| Cells | 1.5 x 100,000 | 63,885 synthesized, 70,289 placed (fill, taps and macros aside) | the same |
 
 ## Hand-off views
 
 `make views` writes them from the final database into
 `build/vdcm_decoder/views/` and reads each back with its own tool. They were
-built and read back on the layout of r22, in its clean checkout, and on r27's
+built and read back on the layout of r22, in its clean checkout, and on r30's
 (19 views, both grades').
 
 | View | File |
@@ -217,10 +213,11 @@ The project needs these installed tools, and uses each where it lies:
 | Command | What it does |
 |---|---|
 | `.ci/run` | the test command: installs what is missing, then `make ci` |
-| `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement without the SLVT rule (8 threads, `PLACE_SLVT_RULE=0`), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
-| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
+| `make ci` | side by side: sign-off checks lock, design, bench and mutants (4 cores); synthesis, floorplan, power grid and placement without the SLVT rule and with global placement neither timing nor routability driven (8 threads, `PLACE_SLVT_RULE=0 PLACE_GP_DRIVEN=0`), `signoff run --early` on the placed database and the floorplan and scan check; the metastability run, then the mutant proofs |
+| `make synth`, `floorplan`, `pdn`, `place`, `cts`, `grt`, `route`, `eco`, `hold`, `hold-vt`, `finish` | one flow stage each, into `build/vdcm_decoder/`; a stage is redone when the content of its inputs changes |
 | `make eco` | the timing ECO on the routed database: sizes up clock drivers for slew at TT, buffers output ports that meet logic, repairs slew, setup and hold on the extracted layout and routes the changes incrementally, clearing the nets of any instance where the router stops on DRT-1231 and routing every net again only in the last of `ECO_ROUTE_ATTEMPTS` (5); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/eco_report.txt` |
-| `make hold` | the hold round, after the ECO and the skew stage's threshold swaps: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where every net, the clock trunks included, is timed as laid, and routes the buffers with the ECO's route, which lays the clock trunks again (run r29 kept them, and the sign-off found spacing markers beside them); its report, with the count of nets that the route laid again, is `build/vdcm_decoder/hold_summary.txt` |
+| `make hold` | the hold round, after the ECO and the skew stage's threshold swaps: repairs hold to the ECO's margin (`ECO_HOLD_MARGIN_PS`, 12 ps) on the ECO's extracted layout, where every net, the clock trunks included, is timed as laid; after each repair the changed nets are routed globally and timed from those routes, and repair runs again where hold still misses (`ECO_HOLD_PASSES`, 3); the buffers are routed with the ECO's route, which lays the clock trunks again; its report, with the count of nets that the route laid again, is `build/vdcm_decoder/hold_summary.txt` |
+| `make hold-vt` | after the hold round, the skew stage again (the round's route moves the trunks), then the last repair: every endpoint under the 12 ps hold margin at FF or SS gets cells of its worst hold path, the launching flop last, swapped to their RVT twins, with setup through each swapped cell kept at 5 ps at SS; no wire changes and nothing is routed after it, so the hold it reads is the routed layout's (`build/vdcm_decoder/5_6_hold_vt_swaps.txt`) |
 | `make route` | detailed routing at 14 threads (`DETAIL_ROUTE_THREADS`), the other stages at 8 (`NUM_THREADS`); it runs alone on a 15-core machine |
 | `make route ROUTE_SETUP_LIMIT_PS=-100` | detailed routing although setup after global routing misses the default gate of -20 ps |
 | `make signoff` | the flow to GDS, the whole sign-off run, then the project's checks on the same layout |
