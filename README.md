@@ -38,7 +38,7 @@ eed0b28 and run `make signoff`.
 **Release 1.1**, a 1.0 GHz speed grade of clk_core (mode `func_1g`) on the
 same outline, pins, supply pins and M7 reservation, signed off beside the
 850 MHz grade, is the layout of run r30 (runs/r30_hold_margin_stage.rst),
-release commit named below. r30 is `make` in a fresh clone with an empty
+release commit bb75671. r30 is `make` in a fresh clone with an empty
 build folder, started at commit 12b3783 and brought to commit 39c5256 by
 pulls made before make reached each changed stage, so that every stage ran
 once from committed files. At 1a78574 make in that clone placed again,
@@ -55,7 +55,8 @@ slew 53.9 ps at TT, 21.53% SLVT, clk_core insertion 326.6 ps and skew
 1.0. `make views` built and read back all 19 views, both grades' Liberty
 and SDC among them. `signoff run signoff/vdcm_decoder.toml --release` on
 the same layout then gave **SIGNOFF PASS** with 29 checks (the record among
-them, against runs/signoff.csv of the sign-off run). signoff/pending holds
+them, against runs/signoff.csv of the sign-off run), and again at the
+release commit bb75671 in the same clone (29 checks). signoff/pending holds
 only what release 1.0 left open (mutant_survivors).
 
 The flow implements against `func_1g` from the floorplan on. Release 1.0's
