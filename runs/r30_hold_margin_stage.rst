@@ -175,5 +175,11 @@ check alone in ``func``: 97.26 mW at 1.176 ns on the workload, 72.55 mW of
 it in the macros, 12.61 mW in the clock and 1.33 mW leakage, against
 104.45 mW at 1.0 ns in ``func_1g``.
 
+At commit 1a78574 make in the clone placed again (the placement's input
+stamp names a new CI setting), wrote the same 3_place.odb byte for byte,
+and ran no later stage; make views had nothing to rebuild. At the release
+commit bb75671, ``signoff run signoff/vdcm_decoder.toml --release`` in the
+clone gave SIGNOFF PASS again (29 checks).
+
 With this run the hold margin row leaves signoff/pending, and so does the
 drop-in fault's row; r30 is release 1.1's layout.
