@@ -102,8 +102,8 @@ if {$misses == 0} {
 }
 
 # Set up repair
-# Nets that repair changes get placement estimates, and then estimates from
-# their global routes, and all others keep their extracted parasitics.
+# Nets that repair changes get placement estimates, and all others keep
+# their extracted parasitics.
 source $platform/setRC.tcl
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
@@ -119,105 +119,29 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Find the added and resized cells since the start of the round
+# Repair hold, then slew if the weak hold buffers broke it
+# On r27's ECO layout repair_design stopped with RSZ-0074 (no tree from the
+# global routes of a net), so it runs only where a slew or load misses.
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+report_step "hold repair"
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+  report_step "slew repair"
+}
+
+# Find the added and resized cells
 set added {}
 set resized {}
 set changed [dict create]
-proc find_changes {} {
-  set ::added {}
-  set ::resized {}
-  set ::changed [dict create]
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {![dict exists $::masters $name]} {
-      lappend ::added $inst
-      dict set ::changed $name 1
-    } elseif {[dict get $::masters $name] ne $master} {
-      lappend ::resized $inst
-      dict set ::changed $name 1
-    }
-  }
-}
-
-# Legalize the new and resized cells only
-proc legalize_changes {} {
-  set held {}
-  foreach inst [$::block getInsts] {
-    if {![dict exists $::changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend held $inst
-    }
-  }
-  detailed_placement
-  foreach inst $held {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
-}
-
-# Time every net on a new or resized cell from its global route
-# Repair times the nets that it changes from placement estimates, and on run
-# r29 one such net read 7.36 fF against 5.43 fF once routed: its endpoint
-# read +12.8 ps of hold in repair and +8.0 ps on the routed layout. The nets
-# are timed again here from the routes that the incremental global route
-# gave them, and all other nets keep their extracted parasitics.
-proc time_changes_from_global_routes {} {
-  est::set_parasitics_src global_routing
-  set nets [dict create]
-  foreach inst [concat $::added $::resized] {
-    foreach pin [$inst getITerms] {
-      set net [$pin getNet]
-      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-        dict set nets [$net getName] 1
-      }
-    }
-  }
-  set corner [sta::find_scene fast]
-  set placement_ff 0.0
-  set routes_ff 0.0
-  foreach name [dict keys $nets] {
-    set net [sta::find_net $name]
-    if {$net eq "NULL" || $net eq ""} {
-      puts "Error: net $name of a changed cell is not in the timing graph"
-      exit 1
-    }
-    set placement_ff [expr {$placement_ff + [$net wire_capacitance $corner max]}]
-    est::estimate_parasitic_net $net
-    set routes_ff [expr {$routes_ff + [$net wire_capacitance $corner max]}]
-  }
-  est::set_parasitics_src placement
-  return [format "%d, wire load %.1f fF on placement estimates, %.1f fF on global routes" \
-    [dict size $nets] [expr {$placement_ff * 1e15}] [expr {$routes_ff * 1e15}]]
-}
-
-# Repair hold, then slew if the weak hold buffers broke it, and time the changes from their global routes
-# On r27's ECO layout repair_design stopped with RSZ-0074 (no tree from the
-# global routes of a net), so it runs only where a slew or load misses. When
-# hold misses again on global routes, repair runs again there, up to
-# ECO_HOLD_PASSES times in all.
-set passes $::env(ECO_HOLD_PASSES)
-for {set pass 1} {$pass <= $passes} {incr pass} {
-  if {$pass > 1} {
-    global_route -start_incremental
-  }
-  repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-  report_step "hold repair $pass"
-  if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
-    repair_design -slew_margin $slew_margin -cap_margin $slew_margin
-    report_step "slew repair $pass"
-  }
-  find_changes
-  legalize_changes
-  set_thread_count $::env(ROUTE_THREADS)
-  global_route -end_incremental -congestion_report_file $build/5_4_hold_congestion_$pass.rpt
-  set_thread_count $::env(NUM_THREADS)
-  set timed [time_changes_from_global_routes]
-  puts "Nets on changed cells timed from global routes: $timed"
-  lappend steps "  nets on changed cells timed from global routes: $timed"
-  set misses [report_step "global routes $pass"]
-  if {$misses == 0} {
-    break
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {![dict exists $masters $name]} {
+    lappend added $inst
+    dict set changed $name 1
+  } elseif {[dict get $masters $name] ne $master} {
+    lappend resized $inst
+    dict set changed $name 1
   }
 }
 set removed 0
@@ -227,6 +151,20 @@ dict for {name master} $masters {
   }
 }
 puts "Cells added [llength $added], resized [llength $resized], removed $removed"
+
+# Legalize the new and resized cells only
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $changed [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
 
 # Fill every row again
 set fill_cells {}
@@ -238,6 +176,10 @@ foreach vt {L R SL} {
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
+
+# Route the changed nets globally
+set_thread_count $::env(ROUTE_THREADS)
+global_route -end_incremental -congestion_report_file $build/5_4_hold_congestion.rpt
 
 # Remove the wires of every net on a new or resized cell
 foreach inst [concat $added $resized] {
@@ -259,8 +201,7 @@ puts "Nets to route in detail: $rerouted"
 
 # Write the changes
 puts $changes "  Worst slack, and endpoints under $hold_margin ps of hold or failing setup, in this session, lane"
-puts $changes "  ports left out, with extracted parasitics on unchanged nets, and on changed ones placement estimates"
-puts $changes "  after each repair and estimates from their global routes after each global route:"
+puts $changes "  ports left out, with extracted parasitics on unchanged nets and placement estimates on changed ones:"
 puts $changes [join $steps "\n"]
 set types [dict create]
 foreach inst $added {

@@ -66,35 +66,29 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the outline
-# The die is 1.6 times as wide as it is tall, and the core inside a margin of
-# eight rows holds cells and macros at 53%. Solving (1.6 h - 2m)(h - 2m) = A for
-# the die height h gives the core, which is then rounded to whole pairs of rows
-# and whole sites.
-set utilization 0.53
-set aspect 1.6
+# Fix the outline
+# The die and core are release 1.0's, from 11,044 um2 of cells and 12,296 um2
+# of macros at 53% in a die 1.6 times as wide as tall. They are fixed rather
+# than sized from the netlist, because one column of sites holds 4.7 um2 of
+# cells at 53%: a few added cells would move the east edge and its pins, and
+# the block would no longer drop into release 1.0's place.
 set margin 2.16
 set row_height 0.270
 set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set linear [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set constant [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$linear + sqrt($linear * $linear - 4.0 * $aspect * $constant)) / (2.0 * $aspect)}]
-set rows [expr {2 * int(round(($die_height - 2.0 * $margin) / (2.0 * $row_height)))}]
+set rows 612
+set sites 4936
 set core_height [expr {$rows * $row_height}]
-set sites [expr {int(ceil($core_target / $core_height / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_area [expr {$core_width * $core_height}]
 
-puts "Outline derivation"
+puts "Outline"
 puts [format "  standard cells      %8d cells %10.1f um2 (scan flops included)" $cell_count $cell_area]
 puts [format "  macros              %8d       %10.1f um2" 8 $macro_area]
-puts [format "  core at %.0f%%        %14s %10.1f um2" [expr {100 * $utilization}] "" $core_target]
 puts [format "  core                %8.3f x %8.3f um = %.1f um2, %d rows" $core_width $core_height $core_area $rows]
 puts [format "  die                 %8.3f x %8.3f um, aspect %.3f, margin %.2f um" $die_width $die_height [expr {$die_width / $die_height}] $margin]
-puts [format "  utilization         %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "  starting utilization %.2f%%" [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \

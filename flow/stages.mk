@@ -22,7 +22,7 @@ $(BUILD_DIR)/floorplan.stamp: $(BUILD_DIR)/synth.v FORCE
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/floorplan.stamp
 	$(call openroad_stage,flow/floorplan.tcl,$(BUILD_DIR)/floorplan.log,1800)
-	@grep -E '^(Scan replacement|Outline derivation|  [a-zA-Z])' $(BUILD_DIR)/floorplan.log
+	@grep -E '^(Scan replacement|Outline$$|  [a-zA-Z])' $(BUILD_DIR)/floorplan.log
 
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 
