@@ -92,6 +92,7 @@ include tests/scan_shift.mk
 include tests/mutant_proofs/mutant_proofs.mk
 include checks/checks.mk
 include checks/faults.mk
+include checks/power.mk
 include flow/views.mk
 
 # Sign-off
