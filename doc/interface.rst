@@ -607,3 +607,11 @@ scan_en and test_mode are held at 0 in mode ``func`` and at 1 in mode
 clocked by clk_core, chain 5 by clk_link, chain 6 by clk_px and chain 7 by
 clk_ring. The chains are stitched in the flow after placement, so in the RTL
 scan_out is tied to 0 and scan_in is not connected.
+
+With scan_en at 1 every clock gate is open, those of the balance FIFO macros
+included, so in ``shift`` the macros see every clk_core edge, as they did in
+release 1.1. In ``func`` a balance FIFO macro's write clock has an edge only
+on cycles that write it and its read clock only on cycles that read it, a
+change of release 1.2 that saves the clock pins' energy on idle cycles. No
+port shows the change: the macro takes the same words at the same cycles,
+and its read data holds between reads as before.

@@ -124,7 +124,8 @@ forwarded clock inverters are placed only inside their wrappers:
    * - Wrapper
      - Contents
    * - ram_balance
-     - one fakeregfile_128x64
+     - one fakeregfile_128x64 and two clock_gate instances, one on its write
+       clock and one on its read clock
    * - ram_line
      - one fakeram7_256x256
    * - sync_2ff
@@ -379,6 +380,17 @@ and 3 in the same way. The substream demultiplexer keeps a write and a read
 pointer per substream and arbitrates each macro's read port between its two
 substreams.
 
+Each port of a balance FIFO macro is clocked only on the edges that use it.
+The write clock passes a clock gate enabled by the registered write enable,
+and the read clock a gate enabled by the registered read enable, so the
+macro sees a clock edge exactly when it samples its enable high. A clock pin
+draws 1.345 pJ on each edge whatever the port does, and the link brings at
+most 300 M words a second into the four macros, so the write and read clocks
+are open on about 5% to 6% of clk_core cycles on the workload. The gates
+take their test enable from scan_en like every other clock gate. The macros'
+function is unchanged, since the project's model holds its read data on a
+cycle without a read.
+
 Link stream
 -----------
 
@@ -596,6 +608,11 @@ of 45,500 to 46,000 um2. Power and static IR drop are judged in
 ``func_1g``, where the block draws most, with the workload run at 1.0 ns;
 the workload's power is given for both grades.
 
+The workload's power at TT, with the macros' fixed allowance of 8 mW per line
+buffer macro and 3 mW per balance FIFO macro included, must be at most
+94.0 mW in ``func_1g`` and at most 87.5 mW in ``func``. These are 10% under
+the 104.45 mW and 97.26 mW of release 1.1 (run r30).
+
 The layout is implemented against ``func_1g``: the flow reads its constraints
 from synthesis on, and ``func`` then passes with the margin of the longer
 period. The bench keeps running clk_core at 1.176 ns. The pixel rate of the
@@ -710,9 +727,15 @@ behind a clock gate, with the enable taken from a flop where possible.
 Floorplan
 ---------
 
-The block is a rectangle of about 242 x 151 um, 1.6:1 east to west, at 53%
-starting utilization. The outline is replaced by one sized from the measured
-area at RTL freeze.
+The block was planned as a rectangle of about 242 x 151 um, 1.6:1 east to
+west, at 53% starting utilization, and the outline was sized from the
+measured area at RTL freeze: a die of 270.864 x 169.56 um around a core of
+266.544 x 165.24 um (612 rows of 4,936 sites), with a margin of 2.16 um. That
+outline is now fixed in the floorplan script, which reports the starting
+utilization of each netlist rather than sizing the die from it. One column
+of sites holds 4.7 um2 of cells at 53%, so a few added cells would otherwise
+move the east edge and its pins, and the block would no longer fit the place
+of release 1.0.
 
 ::
 
@@ -768,6 +791,17 @@ for each gated branch. The cluster drivers are sized toward the clock's
 median arrival. The targets at the slow corner are 350 ps of insertion delay
 on clk_core and clk_px and 80 ps of skew in every domain.
 
+A clock gate of a macro clock pin is the cluster driver of that pin alone.
+It is placed beside the pin, no buffer stage is added under it, and the write
+and read clocks of a balance FIFO macro stay on nets of their own. The pin
+takes 25 fF, as much as 40 flops, so these gates are sized from ICGx4 up to
+ICGx8DC, whose clock pin takes 6.4 fF against 2.4 fF for ICGx1 to ICGx5. The
+gates are sized toward the median arrival like every cluster driver, so the
+macros keep the clock arrival of release 1.1 and hold at their inputs is
+planned as before. The line buffer macros are not gated. Their clock pins
+are the latest sinks of clk_core, and a gate in place of their buffer would
+take insertion delay past 350 ps and skew past 80 ps.
+
 clk_px has a local tree in the east strip. Each lane's valid flop and its
 tx_clk inverter hang on the net that drives the lane's output clock gate, so
 data and forwarded clock share the whole tree except the last stage. The
@@ -806,8 +840,14 @@ layout. M4, which carries the trunks' short drops to their pins, keeps the
 default width, since every routing layer allows only rectangles and wide M4
 wires left violations at the vias down to the pins. Leaf nets keep the
 default rule. The tree's own targets before
-routing are 300 ps of insertion delay and 65 ps of skew, which leave margin
-under the limits.
+routing are 300 ps of insertion delay and 55 ps of skew on clk_core, which
+leave margin under the limits. Routing brings the early sinks near the root
+forward by more than the late ones, so that release 1.1's tree went from
+66.8 ps of skew before routing to 80.7 ps once routed. After sizing, each
+clk_core cluster driver with a sink more than 55 ps before the latest sink
+therefore takes its twin one threshold higher, twice over (SLVT to LVT, then
+LVT to RVT). These drivers are already the smallest of their ladders, and
+the twin keeps the footprint and pins.
 
 Clock pins must see at most 60 ps of slew at the typical corner. The tree's
 balancing sizes the cluster drivers for delay at the slow corner, where

@@ -140,6 +140,19 @@ foreach gate $gates {
 }
 puts "Clock gates: [llength $gates], clones added: $clones"
 
+# Find the clock gates of macro clock pins
+# A macro clock pin takes 25 fF, as much as 40 flops. Its gate stands beside
+# the pin as its only driver, and is sized from the larger gates, whose CLK
+# pins take 6.4 fF against 2.4.
+proc drives_macro {inst} {
+  foreach pin [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Size the clock gates by their fanout
 set sizes [dict create]
 foreach inst [$block getInsts] {
@@ -147,7 +160,9 @@ foreach inst [$block getInsts] {
     continue
   }
   set fanout [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
-  if {$fanout <= 8} {
+  if {[drives_macro $inst]} {
+    set size 6p67DC
+  } elseif {$fanout <= 8} {
     set size 2
   } elseif {$fanout <= 16} {
     set size 3
@@ -188,9 +203,10 @@ foreach net $roots {
 }
 puts "Free flop clusters: $count"
 
-# Give each macro a clock buffer beside its clock pins
+# Give each ungated macro a clock buffer beside its clock pins
 # The macro then sits at the depth of the flops, and its 25 fF pin stays off
-# the tree builder's nets.
+# the tree builder's nets. A gated clock pin already has its gate there, and a
+# buffer would join the write and read clocks of a macro on one net.
 set buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
 set count 0
 foreach inst [$block getInsts] {
@@ -198,7 +214,14 @@ foreach inst [$block getInsts] {
     continue
   }
   set pins [lmap pin [$inst getITerms] {
-    if {[[$pin getMTerm] getName] in {clk rclk wclk} && [$pin getNet] ne "NULL"} {set pin} else continue
+    if {[[$pin getMTerm] getName] ni {clk rclk wclk} || [$pin getNet] eq "NULL"} {
+      continue
+    }
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      continue
+    }
+    set pin
   }]
   if {[llength $pins] == 0} {
     continue
@@ -318,8 +341,9 @@ set ladders {
   {BUFx4f BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
   {BUFx12f BUFx16f BUFx24}
 }
+set macro_gate_ladder {ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
 proc balance_round {round} {
-  global drivers ladders db
+  global drivers ladders macro_gate_ladder db
   set arrivals [dict create]
   foreach inst $drivers {
     set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
@@ -338,7 +362,11 @@ proc balance_round {round} {
       }
       regexp {^(.*)_ASAP7_75t_(.*)$} [[$inst getMaster] getName] -> cell vt
       set fanout [expr {[llength [[[$inst getFirstOutput] getNet] getITerms]] - 1}]
-      foreach ladder $ladders {
+      set candidates $ladders
+      if {[string match ICG* $cell] && [drives_macro $inst]} {
+        set candidates [list $macro_gate_ladder]
+      }
+      foreach ladder $candidates {
         set position [lsearch -exact $ladder $cell]
         if {$position < 0} {
           continue

@@ -77,6 +77,7 @@ puts [format "Clock pins over %.1f ps at TT: %d of %d, worst %.1f ps, on %d driv
 # large, so a clock gate stays a clock gate and keeps its pins.
 set ladders {
   ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
+  macro_gate {ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC}
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
@@ -86,12 +87,19 @@ dict for {name net_name} $over {
   set inst [$block findInst $name]
   set net [$block findNet $net_name]
   set before [[$inst getMaster] getName]
-  if {![regexp {^((ICG|BUF|INV)x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $before -> size family suffix]} {
+  if {![regexp {^((ICG|BUF|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_[A-Z]+)$} $before -> size family suffix]} {
     puts "Clock driver $name is a $before, which is not sized here"
     incr unmet
     continue
   }
   set slew_before [sink_slew $net]
+
+  # Size a macro's clock gate from the larger gates
+  foreach pin [$net getITerms] {
+    if {$family eq "ICG" && [$pin isInputSignal] && [[[$pin getInst] getMaster] isBlock]} {
+      set family macro_gate
+    }
+  }
   set ladder [dict get $ladders $family]
   set start [lsearch -exact $ladder $size]
   set after $before

@@ -94,6 +94,7 @@ module slice_decoder #(
   for (genvar m = 0; m < 2; m++) begin : balance
     ram_balance ram (
       .clk(clk),
+      .scan_en(scan_en),
       .write_enable(ram_write_enable[m]),
       .write_address(ram_write_address),
       .write_data(ram_write_data),
