@@ -8,12 +8,14 @@ KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 .PHONY: cts grt route hold-vt finish
 
 # Clock trees, timing repair at both corners
+# clk_core's skew target under placement estimates, 25 ps under the limit for what routing adds
+export CTS_SKEW_TARGET_PS ?= 55
 $(BUILD_DIR)/cts.stamp: $(BUILD_DIR)/3_place.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/3_place.odb $(SDC_FILES) flow/cts.tcl flow/slvt_rule.tcl flow/lane_clocks.tcl flow/scan_restitch.tcl,NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/3_place.odb $(SDC_FILES) flow/cts.tcl flow/slvt_rule.tcl flow/lane_clocks.tcl flow/scan_restitch.tcl,CTS_SKEW_TARGET_PS=$(CTS_SKEW_TARGET_PS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/4_cts.odb: $(BUILD_DIR)/cts.stamp
 	$(call openroad_stage,flow/cts.tcl,$(BUILD_DIR)/cts.log,5400)
-	@grep -E '^(  (slow|fast) |Cells after|  lane [0-3] leaf|Clock gates:|Tree buffers added|Balance round)' $(BUILD_DIR)/cts.log | tail -40
+	@grep -E '^(  (slow|fast) |Cells after|  lane [0-3] leaf|Clock gates:|Tree buffers added|Balance round|Skew pass|clk_core sinks after)' $(BUILD_DIR)/cts.log | tail -40
 
 cts: $(BUILD_DIR)/4_cts.odb
 

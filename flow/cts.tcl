@@ -492,6 +492,57 @@ for {set round 6} {$round <= 7} {incr round} {
   balance_round $round
 }
 
+# Delay the earliest clk_core cluster drivers
+# Routing brings the early sinks near the root forward by more than the late
+# ones: r30's tree read 66.8 ps of skew here and 80.7 ps once routed, so the
+# skew was met only after post-route threshold swaps. Each clk_core cluster
+# driver with a sink more than CTS_SKEW_TARGET_PS before the latest sink takes
+# its twin one threshold higher, SLVT to LVT and then LVT to RVT, which keeps
+# the footprint and pins. Sizing cannot do this, since these drivers are
+# already the smallest of their ladders.
+proc clk_core_sink_arrivals {} {
+  global drivers
+  set rows {}
+  foreach inst $drivers {
+    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    if {[get_name [lindex [get_property [get_pins "[$inst getName]/$input"] clocks] 0]] ne "clk_core"} {
+      continue
+    }
+    foreach pin [[[$inst getFirstOutput] getNet] getITerms] {
+      if {[$pin isInputSignal]} {
+        lappend rows [list [get_property [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] arrival_max_rise] $inst]
+      }
+    }
+  }
+  return [lsort -real -index 0 $rows]
+}
+set skew_target $::env(CTS_SKEW_TARGET_PS)
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set rows [clk_core_sink_arrivals]
+  set latest [lindex $rows end 0]
+  set early [dict create]
+  foreach row $rows {
+    if {[lindex $row 0] >= $latest - $skew_target} {
+      break
+    }
+    dict set early [[lindex $row 1] getName] [lindex $row 1]
+  }
+  set swapped 0
+  dict for {name inst} $early {
+    set master [[$inst getMaster] getName]
+    if {[regsub {_SL$} $master {_L} twin] || [regsub {_L$} $master {_R} twin]} {
+      $inst swapMaster [$db findMaster $twin]
+      incr swapped
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "Skew pass %d: %.1f to %.1f ps before, %d drivers of early sinks one threshold higher" $pass \
+    [lindex $rows 0 0] $latest $swapped]
+}
+set rows [clk_core_sink_arrivals]
+puts [format "clk_core sinks after the threshold passes: %.1f to %.1f ps, skew %.1f ps" \
+  [lindex $rows 0 0] [lindex $rows end 0] [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]]
+
 # Put each lane's valid flop and tx_clk inverter on its output gate's leaf
 # Data and forwarded clock then share the tree up to the last stage.
 for {set lane 0} {$lane < 4} {incr lane} {
