@@ -10,8 +10,6 @@ export ECO_SETUP_MARGIN_PS ?= 5
 export ECO_SLEW_MARGIN_PERCENT ?= 10
 # Clock pins' slew target at TT, a tenth under the specification's 60 ps
 export ECO_CLOCK_SLEW_PS ?= 54
-# Hold round: repair passes, each timed again from the global routes of the changed nets (run r30)
-export ECO_HOLD_PASSES ?= 3
 # Detailed routing attempts: incremental ones, each clearing the nets of the instances where the earlier ones
 # stopped on DRT-1231, then a last one that routes every net from its guide
 export ECO_ROUTE_ATTEMPTS ?= 5
@@ -89,12 +87,9 @@ eco: $(BUILD_DIR)/5_2_eco.odb
 # arrivals of the final layout. Its route is the ECO's, which lays the
 # trunks again: run r29 kept them (a route script of its own, removed since)
 # and the sign-off found 34 spacing markers between kept trunks and relaid
-# signal nets. Repair times the nets it changes from placement estimates,
-# which read one net of r29 a third over its routed load, so after each
-# repair the changed nets are routed globally and timed from those routes,
-# and repair runs again where hold still misses there.
+# signal nets.
 $(BUILD_DIR)/hold.stamp: $(BUILD_DIR)/5_3_skew.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_3_skew.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_HOLD_PASSES=$(ECO_HOLD_PASSES) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/5_3_skew.odb $(BUILD_DIR)/5_2_eco.spef $(BUILD_DIR)/5_2_eco.sdc flow/extract.tcl flow/eco_timing.tcl flow/eco_hold.tcl flow/eco_route.tcl,ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_SLEW_MARGIN_PERCENT=$(ECO_SLEW_MARGIN_PERCENT) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/5_4_hold.odb: $(BUILD_DIR)/hold.stamp
 	@rm -f $(addprefix $(BUILD_DIR)/5_4_hold_,placed.odb failed.odb changes.txt routing.txt)
