@@ -750,7 +750,7 @@ def clock_section(lines, grade, classes, estimate, macro_clock_pins, recomputed)
     lines.append("  The CLK pin estimate evaluates each flop's CLK internal_power groups (both supply pins, as the")
     lines.append(f"  timer sums them) at every clock slew from {low_slew:g} ps, where the tables start, to "
                  f"{high_slew:.1f} ps,")
-    lines.append("  the sign-off's worst clock slew, with each when condition weighted by the flop's pin duties,")
+    lines.append("  the sign-off's worst clock slew or the one given, with each when condition weighted by the flop's pin duties,")
     lines.append("  times the toggle rate of its CLK pin. It is a range, since no slew per pin is at hand, and its")
     lines.append("  upper end can pass a nearly idle flop's own figure, which the timer took at the flop's real TT")
     lines.append("  slew. The rest of a flop's internal power comes with its data and output transitions.")
@@ -1083,6 +1083,8 @@ def main():
     parser.add_argument("output", type=Path, help="report file")
     parser.add_argument("--limits", type=Path, default=REPOSITORY / "signoff" / "vdcm_decoder.limits.toml")
     parser.add_argument("--table", type=Path, help="class table (default: beside the report)")
+    parser.add_argument("--clock-slew-ps", type=float,
+                        help="upper clock slew of the flop clock pin estimate, where no report.json gives clock_slew_ps")
     arguments = parser.parse_args()
     output = arguments.output
     table_path = arguments.table or output.with_name(output.stem + "_classes.tsv")
@@ -1133,6 +1135,9 @@ def main():
             flop_cells.setdefault(cell_name, (library, cell))
     clock_slews = [grade.figures.get("clock_slew_ps") for grade in grades
                    if isinstance(grade.figures.get("clock_slew_ps"), (int, float))]
+    if not clock_slews and arguments.clock_slew_ps is not None:
+        progress(f"no report.json gives clock_slew_ps, so the flop clock pin estimate stops at {arguments.clock_slew_ps:g} ps")
+        clock_slews = [arguments.clock_slew_ps]
     if not clock_slews:
         fail("no report.json gives clock_slew_ps, which bounds the flop clock pin estimate")
     slews = (first_clock_index(classes, flop_cells), max(clock_slews))
