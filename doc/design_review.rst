@@ -232,3 +232,80 @@ database.
        the other.
      - lane alignment check in every bench run, ``make meta``, +test=stalls
      - passed (r06)
+
+Power recovery plan
+===================
+
+The plan of release 1.2, which gates the clocks of the balance FIFO macros
+to bring the workload's power 10% under release 1.1's, was reviewed in the
+same way against the released layout (run r30), the tree and floorplan
+scripts and the macros' timing views. Each finding below was shown with a
+failing case, and the plan was changed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-15
+     - The floorplan sized the die from the synthesized cell area at 53%,
+       and one column of sites is 4.7 um2 of cells. A dozen clock gates, or a
+       changed module that Yosys optimizes again, move the east edge and its
+       pins by one site, 0.054 um, and the drop-in check fails.
+     - serious
+     - The die and core are fixed at release 1.0's figures in the floorplan
+       script, which reports the starting utilization instead.
+     - drop-in check on every run of the release
+     - not yet run
+   * - DR-16
+     - The tree stage gave each macro one clock buffer on the net of its
+       first clock pin and moved every clock pin of the macro onto it. With
+       a gate per clock pin, the write and read clocks would share one gated
+       net, and a read in a cycle without a write would return the old word.
+     - serious
+     - A gated macro clock pin keeps its gate as its only driver, no buffer
+       stage is added under it, and the gate sizing reaches the sizes that
+       drive a macro pin (ICGx4 to ICGx8DC).
+     - bench on the final netlist and equivalence check of the sign-off run
+     - not yet run
+   * - DR-17
+     - The line buffer macros are the latest sinks of clk_core (326.6 ps in
+       r30, behind a 28.6 ps buffer). An ICGx5 there takes about 48 ps at
+       SS and an ICGx2 about 79 ps with 102 ps of slew at TT, which would
+       take insertion to 346 to 377 ps against 350 and skew to 96 to 127 ps
+       against 80.
+     - serious
+     - Only the balance FIFO macros are gated. Their eight clock pins draw
+       about 18.3 mW at 850 MHz, more than the 9.8 mW needed. The line
+       buffers are gated only with a named cell and tree level shown within
+       both limits after the tree stage.
+     - project clock tree check after the tree stage and on the final
+       layout
+     - not yet run
+   * - DR-18
+     - The macros need about 50 ps of hold on every input at every corner,
+       and hold at FF ended at +12.0 ps in r30. A gate adds 10 to 24 ps at
+       FF, so a later macro clock needs more hold buffers.
+     - minor
+     - The gates are sized toward the median arrival like every cluster
+       driver, so each macro keeps its r30 clock arrival, and the hold
+       buffer count is recorded against r30's.
+     - hold at FF in the sign-off run, hold buffer count in the run record
+     - not yet run
+   * - DR-19
+     - Two levers of the plan were worth almost nothing. The twelve macro
+       clock pins draw 27.45 mW and the macros leak 1.03 mW, which leaves
+       about 0.07 mW for every other macro pin, and cell leakage is about
+       0.3 mW. The plan had also counted the macro leakage twice.
+     - minor
+     - Holding macro address and data lines still, and moving SLVT cells
+       back to LVT, left the plan. The 10% is planned from the macro clock
+       pins, then the clock tree and ungated flops. The breakdown was
+       corrected.
+     - power breakdown in the release's first run record
+     - not yet run

@@ -306,3 +306,154 @@ Table
      - 0
      - 0 (sign-off and router)
      - 70,289 placed cells; SLVT 21.53%; clk_core insertion 326.6 ps, skew 76.8 ps
+
+Releases
+--------
+
+Release 1.0 (850 MHz, ``func``) took three routed layouts. r18 routed the
+re-stitched scan chains clean in seven iterations and met setup by 119 ps,
+but its sign-off left four hold endpoints, clock slew at TT over the limit on
+263 pins, 85 pins over the signal slew limit and five scan_out ports without
+a buffer. The ECO stage that followed sizes up clock gates for slew at TT,
+buffers output ports driven by logic, and repairs slew, setup and hold on the
+extracted layout. r19 ran it at a 4 ps hold margin and came out of its full
+reroute at -3.1 ps on two endpoints, and r20 met every target at 12 ps. r22
+rebuilt r20's layout exactly from a clean checkout in 2 h 30 min. Its
+sign-off is release 1.0's, and the release commit is eed0b28.
+
+Release 1.1 adds the 1.0 GHz grade (``func_1g``) on one layout with release
+1.0's outline, pins, supply pins and M7 reservation. Release 1.0's layout
+missed 1,000 ps by 57 ps on 168 endpoints, all on long chains of LVT cells
+(r23), so from r24 on every stage from the floorplan reads the ``func_1g``
+constraints. r25 to r27 closed 1,000 ps with the SLVT rule at the new
+period, clock trunks on M5 to M7 and a skew stage that delays the earliest
+clk_core branches by threshold swaps. r27 was the first layout signed off in
+both grades, with hold at +3.7 ps at FF. r28 to r30 were three attempts at
+keeping through routing the 12 ps hold margin that repair sees:
+
+- r28 added a hold round after the ECO and reached +6.3 ps routed.
+- r29 ran the skew stage before the round and kept the trunks through its
+  route, which gave +8.0 ps and 34 spacing markers beside the kept trunks.
+- r30's round times the changed nets from their global routes, which read
+  10% more load than placement and still gave only +7.4 ps routed. Its last
+  repair, after the last route, swaps cells of every endpoint under the
+  margin to their RVT twins and moves no wire, so the routed margin is the
+  +12.0 ps that this repair reads.
+
+r30 is release 1.1's layout, and the release commit is bb75671. Release 1.2
+(power recovery) is in progress.
+
+Release figures
+---------------
+
+The README gives the main figure of each target. These are the others, from
+the sign-off of r22 and r30 and from the project's checks on the same
+layouts. Lane, spread and skew figures are from the project's checks. SS is
+0.63 V and 100 C.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Figure
+     - r22 (release 1.0)
+     - r30 (release 1.1)
+   * - Sign-off checks
+     - 29 passed, 30 with ``--release``
+     - 28 passed, 29 with ``--release``, and the lock passed apart in the
+       project's checkout
+   * - clk_core setup at SS in ``shift``
+     - +241.3 ps
+     - not recorded
+   * - Hold at SS
+     - +15.5 ps
+     - +22.7 ps
+   * - Lane window at SS
+     - setup 164.6 to 181.5 ps, hold 126.7 to 128.2 ps
+     - setup 163.6 to 182.0 ps, hold 124.5 to 126.5 ps
+   * - Lane window at FF
+     - setup 168.3 to 173.0 ps, hold 154.3 to 158.6 ps
+     - setup 165.8 to 172.5 ps, hold 155.5 to 157.1 ps
+   * - Forwarded clock spread
+     - 6.9 ps at SS, 6.5 ps at FF
+     - 4.5 ps at SS, 5.5 ps at FF
+   * - Skew at SS
+     - clk_core 69.5, clk_px 36.9, clk_link 26.1 and clk_ring 8.4 ps, worst
+       gated branch 10.7 ps
+     - clk_core 76.8, clk_px 38.7, clk_link 31.2 and clk_ring 8.2 ps, worst
+       gated branch 4.7 ps
+   * - Hold buffers
+     - 2,769, of them 1,655 after the tree, 103 at global routing and 1,011
+       in the ECO
+     - 3,443 hold buffer cells (HB) in the final database, 114 of them from
+       the hold round, and 61 cells swapped to RVT for hold after the last
+       route, 48 of them flops
+   * - Utilization after routing
+     - 55.06%
+     - not recorded
+   * - Reserved M7 tracks
+     - 1,408 of 4,232, none used
+     - the same, none used
+   * - Routed wire
+     - 532,062 um, 0 router violations
+     - 545,464 um, 0 violations in the sign-off and the router
+   * - Static IR drop
+     - 1.43% on VDD
+     - 1.70% on VSS and 1.58% on VDD, judged in ``func_1g``
+   * - Workload power at TT
+     - 92.55 mW, 72.55 mW of it in the macros
+     - 97.26 mW at 1.176 ns in ``func``, 72.55 mW of it in the macros,
+       12.61 mW in the clock and 1.33 mW leakage, from the power check alone
+       (``-D power_mode=func -D power_workload=test=workload``). 104.45 mW
+       at 1.0 ns in ``func_1g``, 77.38 mW in the macros, 14.61 mW in the
+       clock and 1.33 mW leakage.
+   * - Cells
+     - 63,885 synthesized, 67,851 placed
+     - 63,885 synthesized, 70,289 placed (fill, taps and macros aside)
+   * - Hand-off views built and read back
+     - 14
+     - 19, both grades' Liberty and SDC among them
+
+CI time
+-------
+
+CI aims at 20 minutes. At the time of r08, with its parts run one after
+another, it took 29 minutes. A local clone below is a fresh clone with an
+empty HOME on the project's machine.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 18 46
+
+   * - Commit
+     - Where
+     - Time
+     - Notes
+   * - c1cc426
+     - landing CI
+     - 1,001 s
+     - release 1.0's checkout
+   * - 1e4e4cb
+     - landing CI
+     - 1,169 s
+     - placement without the SLVT rule
+   * - 12b3783
+     - landing CI
+     - 1,319 s
+     - over the aim, with the same CI work as 1e4e4cb
+   * - 39c5256
+     - local clone
+     - 635 s, 192 s and 64 s
+     - the three branches of ``make ci``, side by side, for the flow through
+       placement, the sign-off checks, and the metastability run with the
+       mutant proofs. Global placement took 315 s of the placement's 418 s.
+   * - 1a78574
+     - local clone
+     - 363 s
+     - ``.ci/run`` with global placement neither timing nor routability
+       driven (``PLACE_GP_DRIVEN=0``). Placement, the early run and the
+       floorplan check took 235 s in place of 510 s, and every check passed.
+
+Neither the early run, which judges constraints and taps, nor the floorplan
+and scan check judges what those two placement modes change, and the flow's
+own placement keeps them. The landing CI has not yet timed 1a78574.

@@ -273,6 +273,13 @@ reason = "In shift, test_mode is 1 and each reset_sync passes its raw reset requ
 mode = "$power_mode"
 workload = "$power_workload"
 
+# Workload power of release 1.2 in func_1g at TT, the macros' allowance included, from the specification's
+# power targets (10% under release 1.1's 104.45 mW). The 850 MHz grade's 87.5 mW is judged by the power
+# check alone in func.
+[[goal]]
+figure = "power_mw"
+max = 94.0
+
 # deliberate faults for the project's own checks
 [[fault]]
 patch = "tests/faults/reconvergent_snapshot.patch"
