@@ -306,6 +306,15 @@ Table
      - 0
      - 0 (sign-off and router)
      - 70,289 placed cells; SLVT 21.53%; clk_core insertion 326.6 ps, skew 76.8 ps
+   * - r31
+     - bb75671
+     - release 1.1 rebuilt at its release commit in a fresh clone with an empty build folder: every database, DEF and netlist byte for byte r30's, GDS of the same geometry, 122 of 123 sign-off figures equal (the RTL simulation time differs); SIGNOFF PASS (28 checks), every project check passes; power breakdown of both grades (runs/r31_release_1_1_one_commit.rst)
+     - +60.8
+     - 0.0
+     - +12.0
+     - 0
+     - 0 (sign-off and router)
+     - 104.45 mW in func_1g, 97.26 mW in func; balance FIFO clock pins 21.52 and 18.30 mW
 
 Releases
 --------
