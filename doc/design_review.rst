@@ -261,7 +261,7 @@ failing case, and the plan was changed for each.
      - The die and core are fixed at release 1.0's figures in the floorplan
        script, which reports the starting utilization instead.
      - drop-in check on every run of the release
-     - not yet run
+     - drop-in check passes on r32's layout (outline, 257 pins, M7 obstructions and pin order equal release 1.0's); the floorplan reports 52.98% starting utilization
    * - DR-16
      - The tree stage gave each macro one clock buffer on the net of its
        first clock pin and moved every clock pin of the macro onto it. With
@@ -272,7 +272,7 @@ failing case, and the plan was changed for each.
        stage is added under it, and the gate sizing reaches the sizes that
        drive a macro pin (ICGx4 to ICGx8DC).
      - bench on the final netlist and equivalence check of the sign-off run
-     - not yet run
+     - bench on the final netlist (gatesim, 20 of 20) and equivalence (6 of 6) pass in r32's sign-off; each gate drives its own macro pin only
    * - DR-17
      - The line buffer macros are the latest sinks of clk_core (326.6 ps in
        r30, behind a 28.6 ps buffer). An ICGx5 there takes about 48 ps at
@@ -286,7 +286,7 @@ failing case, and the plan was changed for each.
        both limits after the tree stage.
      - project clock tree check after the tree stage and on the final
        layout
-     - not yet run
+     - only the balance FIFO macros are gated in r32; clk_core insertion 323.0 ps and skew 70.1 ps on the final layout by the project's check
    * - DR-18
      - The macros need about 50 ps of hold on every input at every corner,
        and hold at FF ended at +12.0 ps in r30. A gate adds 10 to 24 ps at
@@ -296,7 +296,7 @@ failing case, and the plan was changed for each.
        driver, so each macro keeps its r30 clock arrival, and the hold
        buffer count is recorded against r30's.
      - hold at FF in the sign-off run, hold buffer count in the run record
-     - not yet run
+     - r32: balance FIFO clock arrivals 189.4 to 194.2 ps at FF against a flop median of 195.8 ps, hold at FF +12.0 ps, 3,273 HB cells against r30's 3,443, hold buffers ending at macro inputs 82 against 369
    * - DR-19
      - Two levers of the plan were worth almost nothing. The twelve macro
        clock pins draw 27.45 mW and the macros leak 1.03 mW, which leaves
@@ -308,4 +308,4 @@ failing case, and the plan was changed for each.
        pins, then the clock tree and ungated flops. The breakdown was
        corrected.
      - power breakdown in the release's first run record
-     - not yet run
+     - r31's breakdown (runs/r31_release_1_1_one_commit.rst): macro clock pins 32.28 mW, other macro pins 0.07 mW counted, cell leakage 0.30 mW

@@ -37,6 +37,12 @@ The block is signed off. The sign-off of r22 gave **SIGNOFF PASS** in
 **SIGNOFF PASS** again in the release run. `Sign-off status`_ gives the
 figures.
 
+The current release is 1.2, run r32 (release commit 9868b8a), signed off in
+both speed grades with the outline and pins of release 1.0. `Power`_ gives
+its power and what changed in the clocking of the macros. The other
+sections still give the figures of r20 or of release 1.1 (r30) where they
+say so, and runs/r32_balance_fifo_clock_gates.rst gives r32's.
+
 
 Outline and pins
 ================
@@ -496,6 +502,100 @@ the 1.0 GHz grade needs on its long paths, is most of the leakage that
 release 1.0 did not have; release 1.0's leakage was not recorded, so the
 difference is not known. clk_core's insertion delay on r30 is 326.6 ps,
 against 345.6 ps on release 1.0.
+
+
+Power
+=====
+
+Release 1.2 (run r32) has the function, outline, pins and grades of release
+1.1 and draws less. Each balance FIFO macro's write clock and read clock now
+pass a clock gate of their own, enabled by the registered write or read
+enable that the macro samples, so a port sees a clock edge only on a cycle
+that uses it. A macro clock pin takes 1.345 pJ on every edge whatever the
+port does, and on the workload each port is used on 4.8% to 6.4% of
+clk_core cycles. The line buffer macros' clocks are not gated, because
+their pins are clk_core's latest sinks. In ``shift`` scan_en opens every
+clock gate, so the macros see every clk_core edge there as before. No port
+of the block shows the change. The gated pins' power follows the link's
+word rate rather than the clock, so it is 1.20 mW in both grades.
+
+Power on the workload at TT from the sign-off's power check, the macros'
+allowance of 44 mW included, in mW, broken down by ``make power-breakdown``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Part
+     - 1.1, 1.0 GHz
+     - 1.2, 1.0 GHz
+     - 1.1, 850 MHz
+     - 1.2, 850 MHz
+   * - Workload power
+     - 104.45
+     - 84.02
+     - 97.26
+     - 80.07
+   * - Macro allowance
+     - 44.00
+     - 44.00
+     - 44.00
+     - 44.00
+   * - Macro Liberty power
+     - 33.38
+     - 13.06
+     - 28.55
+     - 11.45
+   * - Of it, balance FIFO clock pins
+     - 21.52
+     - 1.20
+     - 18.30
+     - 1.20
+   * - Of it, line buffer clock pins
+     - 10.76
+     - 10.76
+     - 9.15
+     - 9.15
+   * - Clock buffers and inverters
+     - 12.71
+     - 12.62
+     - 10.87
+     - 10.79
+   * - Clock gates
+     - 1.90
+     - 1.87
+     - 1.74
+     - 1.71
+   * - Flops
+     - 5.46
+     - 5.47
+     - 5.15
+     - 5.16
+   * - Logic
+     - 6.88
+     - 6.92
+     - 6.84
+     - 6.89
+   * - Hold buffers
+     - 0.11
+     - 0.07
+     - 0.11
+     - 0.07
+   * - Leakage, cells and macros
+     - 1.33
+     - 1.34
+     - 1.33
+     - 1.34
+
+Release 1.1's columns are run r31, which rebuilt release 1.1's layout at its
+release commit. The 850 MHz figures come from the power check alone in
+``func`` (``signoff run signoff/vdcm_decoder.toml --only power -D
+power_mode=func -D power_workload=test=workload``). The power check counts
+no internal power on the macros' address and data pins, whose Liberty energy
+is given per bus, which leaves out 0.78 mW in each grade. If your power
+budget adds the macros' Liberty power, add that too. The macro figures rest
+on the macros' typical Liberty views (see `Estimates from the SRAM
+models`_).
 
 
 Port budgets

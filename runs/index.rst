@@ -315,6 +315,15 @@ Table
      - 0
      - 0 (sign-off and router)
      - 104.45 mW in func_1g, 97.26 mW in func; balance FIFO clock pins 21.52 and 18.30 mW
+   * - r32
+     - 9868b8a
+     - fresh clone, end to end at one commit: balance FIFO write and read clocks gated by their registered enables, gates driving their macro pins alone, tree threshold passes for clk_core skew before routing (70.1 ps routed, no skew-stage swap), fixed outline; SIGNOFF PASS (28 checks, power goal met), every project check passes: release 1.2 (runs/r32_balance_fifo_clock_gates.rst)
+     - +67.5
+     - 0.0
+     - +12.0
+     - 0
+     - 0 (sign-off and router)
+     - 84.02 mW in func_1g, 80.07 mW in func; 69,937 placed cells; SLVT 22.47%; clk_core insertion 323.0 ps, skew 70.1 ps
 
 Releases
 --------
@@ -349,8 +358,19 @@ keeping through routing the 12 ps hold margin that repair sees:
   margin to their RVT twins and moves no wire, so the routed margin is the
   +12.0 ps that this repair reads.
 
-r30 is release 1.1's layout, and the release commit is bb75671. Release 1.2
-(power recovery) is in progress.
+r30 is release 1.1's layout, and the release commit is bb75671. r31 built
+it again end to end at that one commit and gave the same layout.
+
+Release 1.2 brings the workload's power 10% under release 1.1's in both
+grades on the same function, outline and pins. r31's breakdown put 21.52 mW
+(func_1g) in the balance FIFO macros' eight clock pins, which take their
+energy on every clk_core edge while each port is used on about 5% of
+cycles. r32 gates each of those clock pins with the registered enable that
+the macro samples, and draws 84.02 mW in ``func_1g`` and 80.07 mW in
+``func``, against 104.45 and 97.26 mW. Its tree stage also delays the
+earliest clk_core drivers by threshold swaps, so that the routed skew
+(70.1 ps) is met without the post-route skew stage. r32 is release 1.2's
+layout, and the release commit is 9868b8a.
 
 Release figures
 ---------------

@@ -11,9 +11,9 @@ decoder is not claimed to conform to VDC-M. The
 [vdcm_decoder specification](doc/specification.rst) defines every code and
 rule that it decodes.
 
-<img src="runs/r30_route.png" width="450" alt="Routed layout of run r30">
+<img src="runs/r32_route.png" width="450" alt="Routed layout of run r32">
 
-*Run r30, release 1.1's routed layout on M3 to M7, with the line buffer macros
+*Run r32, release 1.2's routed layout on M3 to M7, with the line buffer macros
 along the north edge and the balance FIFO macros along the south edge.*
 
 ## Status
@@ -22,7 +22,7 @@ along the north edge and the balance FIFO macros along the south edge.*
 |---|---|---|---|---|
 | 1.0 | 850 MHz (`func`) | run [r22](runs/r22_clean_checkout.rst) | eed0b28 | signed off |
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
-| 1.2 | as release 1.1 | none yet | none yet | in progress |
+| 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 
 Release 1.1 is one layout signed off in both grades, with release 1.0's
 outline, pins and M7 reservation. Run r30's sign-off could not judge the lock
@@ -31,9 +31,12 @@ in a clone, so the lock was run in the project's checkout, where it passed.
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
 
-Release 1.2 (power recovery) is in progress and has no figures yet. Its
-workload power must be at most 94.0 mW in `func_1g` and 87.5 mW in `func`,
-10% under release 1.1.
+Release 1.2 is release 1.1 with the balance FIFO macros' write and read
+clocks gated by the enables that the macros sample, on the same function,
+outline and pins. Its workload power is 84.02 mW in `func_1g` and 80.07 mW
+in `func`, against targets of 94.0 and 87.5 mW, 10% under release 1.1. Run
+r32 built it end to end at its release commit in a fresh clone with an empty
+build folder.
 
 ## Targets and results
 
@@ -43,32 +46,33 @@ hold figures are the worst of SS and FF. Macro paths, power and IR drop rest
 on typical-only SRAM views and are estimates. [Runs](runs/index.rst) gives the
 full figures.
 
-| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) |
-|---|---|---|---|
-| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` |
-| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` |
-| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF |
-| Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
-| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps |
-| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps |
-| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most |
-| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps |
-| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps |
-| SLVT share (check) | 35% of cells | 8.50% | 21.53% |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) |
-| Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same |
-| DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass |
-| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` |
-| Workload power at TT | none before release 1.2 | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` |
-| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 |
-| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% |
-| Scan shift and reset simulations (check) | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 1,319 s at 12b3783, over the target |
+| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` |
+| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` |
+| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF |
+| Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
+| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps |
+| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps |
+| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most |
+| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps |
+| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps |
+| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) |
+| Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same |
+| DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass |
+| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` |
+| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` |
+| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 |
+| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% |
+| Scan shift and reset simulations (check) | pass | pass | pass | pass |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 663 s for `.ci/run` in a local fresh clone at 150d2f8 beside other runs, not yet timed by the landing CI |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
-With a shorter CI placement, `.ci/run` passed in 363 s in a local clone at
-1a78574, and the landing CI has not yet timed it.
+The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
+counts no power on the macros' address and data pins (see Open items), and
+with that 0.78 mW added the power is 80.85 and 84.80 mW.
 
 ## Open items
 
