@@ -44,7 +44,10 @@ Gates only                               83.89        79.92        +36.7
 Gates and tree threshold passes (r32)    83.80        79.85        +37.4
 =======================================  ===========  ===========  ==========
 
-Setup is clk_core's at SS at 1,000 ps after global routing and repair. The
+Run on a copy of the check's folder without its activity, the estimate
+stops with ``power_estimate: FAIL, .../activity/activity.tcl is missing``
+and exit status 1. Setup is clk_core's at SS at 1,000 ps after global
+routing and repair. The
 worst path runs from the prediction loop to the line buffer's pixel
 register, as in r30. The routing stage's gate is -20 ps.
 
@@ -68,7 +71,9 @@ hold round 102 (114 in r30). Both skew stages swapped nothing::
 
 so clk_core's routed skew is within 80 ps before the skew stage, 70.1 ps by
 both the skew stage and the project's clock check, with 323.0 ps of
-insertion delay. The hold stage swapped 60 cells to RVT (hold at FF from
+insertion delay. The skew stages stay in the flow although they changed
+nothing here, because r30's record shows them changing the result (25 and
+31 swaps, from 81.2 to 76.9 ps and to 76.8 ps). The hold stage swapped 60 cells to RVT (hold at FF from
 +7.8 to +12.0 ps). The flow took 2 h 29 min beside run r31's sign-off.
 
 Sign-off
@@ -140,6 +145,13 @@ documents.
 
 What was not checked
 --------------------
+
+The tree stage's threshold passes stopped at 60.3 ps of skew by their own
+measure, not at their 55 ps target: after two steps the drivers of the
+earliest sinks were RVT already. The project's clock check counts a
+balance FIFO read clock pin twice in its gated branch table (two sinks for
+one pin), since the pin is both a register clock pin and a macro clock pin
+there; the skew and insertion figures are not changed by it.
 
 The gated macro clocks are checked by the sign-off's netlist simulation of
 the bench and its equivalence check, which compares with scan_en at 0 only.

@@ -24,19 +24,17 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 
-Release 1.1 is one layout signed off in both grades, with release 1.0's
-outline, pins and M7 reservation. Run r30's sign-off could not judge the lock
-in a clone, so the lock was run in the project's checkout, where it passed.
+Releases 1.1 and 1.2 are each one layout signed off in both grades, with
+release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
+FIFO macros' write and read clocks with the enables that the macros sample,
+and draws 84.02 mW in `func_1g` and 80.07 mW in `func` on the workload,
+against targets of 94.0 and 87.5 mW, 10% under release 1.1. Runs r22, r31
+(release 1.1 again) and r32 were built end to end at their release commits
+in fresh clones, where the sign-off cannot judge the lock, so the lock was
+run in the project's checkout, where it passed.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
-
-Release 1.2 is release 1.1 with the balance FIFO macros' write and read
-clocks gated by the enables that the macros sample, on the same function,
-outline and pins. Its workload power is 84.02 mW in `func_1g` and 80.07 mW
-in `func`, against targets of 94.0 and 87.5 mW, 10% under release 1.1. Run
-r32 built it end to end at its release commit in a fresh clone with an empty
-build folder.
 
 ## Targets and results
 
@@ -76,8 +74,8 @@ with that 0.78 mW added the power is 80.85 and 84.80 mW.
 
 ## Open items
 
-signoff/pending holds the row mutant_survivors, which release 1.0 left open. Mutant 24 of the default draw
-(raster_row bit 9) is caught only by `make tall`, a run of over 70 s kept out
+signoff/pending holds the row mutant_survivors, which release 1.0 left open.
+Mutant 24 of the default draw (raster_row bit 9) is caught only by `make tall`, a run of over 70 s kept out
 of the bench's run list, so the sign-off counts it as a survivor. The four
 survivors of the `--seed 1` draw are proved equivalent by `make mutant-proofs`,
 mutant 8 only while the ring and data-path resets are kept 47 ns apart, which
