@@ -115,10 +115,13 @@ side by side.
 `make signoff` runs the flow to GDS, the whole sign-off and the project's
 checks, which takes hours. Each flow stage has its own target, from
 `make synth` to `make finish`, redone when its inputs change. `make views`
-writes and reads back the hand-off views. `make bench`, `checks`, `meta`,
-`xcheck`, `scan_shift` and `tall` run the tests one at a time, and each check
-has a fault target that must fail on a damaged copy. The build goes to
-`build/`, which may be a link, and nothing under it is committed.
+writes and reads back the hand-off views. `make power-breakdown` splits the
+sign-off's workload power by macro pin, clock, unit and threshold voltage in
+both grades, and `make power-stage` estimates it before detailed routing.
+`make bench`, `checks`, `meta`, `xcheck`, `scan_shift` and `tall` run the
+tests one at a time, and each check has a fault target that must fail on a
+damaged copy. The build goes to `build/`, which may be a link, and nothing
+under it is committed.
 
 ## Documents
 
