@@ -49,6 +49,7 @@ EARLY_INPUT ?= $(BUILD_DIR)/synth.v
 include flow/stages.mk
 include flow/backend.mk
 include flow/eco.mk
+include flow/base.mk
 
 # Test cases from the reference model
 cases:
