@@ -327,8 +327,8 @@ Registers
      - none
      - none
      - write
-     - copies the shadows into the snapshot, sets the snapshot valid bit and
-       signals the core, reads 0
+     - with both shadows in range, copies them into the snapshot, sets the
+       snapshot valid bit and signals the core, reads 0
    * - 0x10
      - PICTURES
      - 15:0
@@ -337,15 +337,27 @@ Registers
      - pictures completed since the last data-path reset
    * - 0x11
      - FLAGS
-     - 0
+     - 1:0
      - 0
      - read
-     - bit 0 is the snapshot valid bit
+     - bit 0 is the snapshot valid bit, bit 1 is REFUSED
 
 Unused bits read 0. PICTURE_ROWS and BITS_PER_BLOCK read back their shadows,
-which can differ from the values that the core is using. Values outside the
-supported ranges must not be sent with UPDATE, and the decoder's behaviour
-with them is not defined.
+which can differ from the values that the core is using.
+
+An UPDATE is accepted only while PICTURE_ROWS holds 1 to 1,080 and
+BITS_PER_BLOCK holds 32 to 384. An accepted UPDATE loads the snapshot as the
+register table says and clears REFUSED. An UPDATE with either shadow outside
+its range is refused. It loads nothing, so the snapshot, the snapshot valid
+bit and the core's pending and active configuration stay as they were, the
+update toggle does not change and the core is not signalled. It sets
+REFUSED. REFUSED therefore shows the outcome of the last UPDATE since the
+ring reset. Only rst_ring_n clears it otherwise, a data-path reset leaves it
+as it is, and reading FLAGS does not change it. Its new value is seen by a
+read whose flit 1 arrives after flit 1 of the UPDATE.
+
+You can write a shadow again and send another UPDATE after a refusal. The
+shadows themselves accept any value, and read back what was written.
 
 PICTURES counts the pictures whose last pixel has been written into the lane
 FIFO, and it wraps from 65,535 to 0. The ring's copy follows the core's count
@@ -384,8 +396,26 @@ picture start.
        from the following start
    * - UPDATE in the same ring cycle as the forced change after a core reset
      - one toggle change, and the core copies the new snapshot
+   * - refused UPDATE in the same ring cycle as the forced change after a
+       core reset
+     - the forced change alone changes the toggle, and the core copies the
+       snapshot from before the refused UPDATE, or discards its copy if the
+       snapshot valid bit is 0. REFUSED is set.
    * - UPDATE while the data path is in reset
      - the snapshot is loaded, and the core copies it after its release
+   * - refused UPDATE while the data path is in reset
+     - nothing is loaded, REFUSED is set and stays set through the release,
+       and after the release the core copies the snapshot from before the
+       refused UPDATE
+   * - refused UPDATE close to a picture start, or during a picture
+     - no picture changes its configuration because of it, and the picture
+       uses the values that it would have used without the refused UPDATE
+   * - refused UPDATE after an accepted UPDATE whose values have not yet
+       reached the core's active configuration
+     - the accepted values still apply at the next picture start, and REFUSED
+       is set
+   * - accepted UPDATE after a refused one
+     - the new values load as for any accepted UPDATE, and REFUSED is cleared
    * - toggle change while the snapshot valid bit is 0
      - the core discards its copy and keeps its pending values, which after
        a data-path reset are the register reset values
@@ -565,7 +595,7 @@ Ring reset
 ----------
 
 rst_ring_n clears the shadows to their reset values, the snapshot valid bit,
-the update toggle, the frame phase and the ring's copy of PICTURES. The core's
+REFUSED, the update toggle, the frame phase and the ring's copy of PICTURES. The core's
 pending and active configuration are kept, and decoding goes on unchanged.
 The toggle changes that a ring reset causes make the core copy an invalid
 snapshot, which it discards. A core that was waiting for its copy after its
@@ -590,7 +620,7 @@ own reset is released by them and keeps the register reset values.
      - 1,080 and 128
    * - FLAGS
      - not accessible
-     - 0 until the next UPDATE
+     - both bits 0 until the next UPDATE
    * - PICTURES
      - not accessible
      - any value for 10 clk_ring cycles, then the core's count

@@ -485,6 +485,17 @@ copies the shadows into a snapshot, sets the snapshot's valid bit and inverts
 an update toggle, all in the same ring cycle. Nothing else loads the
 snapshot, so the snapshot is always one whole configuration.
 
+From release 1.3 an UPDATE is accepted only while the PICTURE_ROWS shadow
+holds 1 to 1,080 and the BITS_PER_BLOCK shadow 32 to 384, the ranges that the
+data path supports. A refused UPDATE changes neither the snapshot, its valid
+bit nor the toggle, so the core never sees it, and sets the REFUSED flag
+(FLAGS bit 1). The next accepted UPDATE clears REFUSED, and so does
+rst_ring_n. The range check compares the shadows in the cycle in which flit 1
+of the UPDATE arrives. A shadow cannot change in that cycle, because every
+write takes a frame of its own. Before release 1.3 such an UPDATE loaded the
+snapshot like any other, and the data path's behaviour with it was not
+defined.
+
 The update toggle crosses into the core through sync_2ff. When the core sees
 it change, it copies the snapshot into its pending configuration if the valid
 bit is set, and discards the copy otherwise. At each picture start the pending
@@ -508,7 +519,7 @@ it. An UPDATE and this forced change in the same ring cycle invert the toggle
 once.
 
 rst_ring_n clears the shadows to their reset values, the snapshot valid bit,
-the update toggle and the frame phase. A toggle change that it causes makes
+REFUSED, the update toggle and the frame phase. A toggle change that it causes makes
 the core copy an invalid snapshot, which the core discards, so decoding goes on
 unchanged.
 

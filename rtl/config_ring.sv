@@ -25,6 +25,9 @@ module config_ring (
   localparam logic [7:0]  ADDRESS_FLAGS = 8'h11;
   localparam logic [10:0] RESET_PICTURE_ROWS = 11'd1080;
   localparam logic [8:0]  RESET_BITS_PER_BLOCK = 9'd128;
+  localparam logic [10:0] MAX_PICTURE_ROWS = 11'd1080;
+  localparam logic [8:0]  MIN_BITS_PER_BLOCK = 9'd32;
+  localparam logic [8:0]  MAX_BITS_PER_BLOCK = 9'd384;
 
   // Ring side
   logic        frame_second;
@@ -37,6 +40,8 @@ module config_ring (
   logic        write_rows;
   logic        write_bits;
   logic        write_update;
+  logic        shadows_supported;
+  logic        update_accept;
   logic        read_local;
   logic [15:0] read_value;
   logic        rows_clk;
@@ -47,6 +52,7 @@ module config_ring (
   logic [10:0] snapshot_rows;
   logic [8:0]  snapshot_bits;
   logic        snapshot_valid;
+  logic        refused;
   logic        update_toggle;
   logic        core_ready_ring;
   logic        core_ready_seen;
@@ -110,7 +116,7 @@ module config_ring (
       ADDRESS_PICTURE_ROWS: read_value = {5'd0, shadow_rows};
       ADDRESS_BITS_PER_BLOCK: read_value = {7'd0, shadow_bits};
       ADDRESS_PICTURES: read_value = pictures_copy;
-      ADDRESS_FLAGS: read_value = {15'd0, snapshot_valid};
+      ADDRESS_FLAGS: read_value = {14'd0, refused, snapshot_valid};
       default: read_value = 16'd0;
     endcase
   end
@@ -163,10 +169,14 @@ module config_ring (
     end
   end
 
-  // Copy the shadows into the snapshot on UPDATE
+  // Refuse an UPDATE with either shadow outside its supported range
+  assign shadows_supported = shadow_rows != 11'd0 && shadow_rows <= MAX_PICTURE_ROWS && shadow_bits >= MIN_BITS_PER_BLOCK && shadow_bits <= MAX_BITS_PER_BLOCK;
+  assign update_accept = write_update && shadows_supported;
+
+  // Copy the shadows into the snapshot on an accepted UPDATE
   clock_gate snapshot_gate (
     .clk(clk_ring),
-    .enable(write_update),
+    .enable(update_accept),
     .scan_en(scan_en),
     .gated_clk(snapshot_clk)
   );
@@ -176,7 +186,7 @@ module config_ring (
     snapshot_bits <= shadow_bits;
   end
 
-  // Flip the update toggle on UPDATE and when the core leaves reset
+  // Flip the update toggle on an accepted UPDATE and when the core leaves reset
   sync_2ff core_ready_sync (
     .clk(clk_ring),
     .d(core_ready),
@@ -186,13 +196,17 @@ module config_ring (
   always_ff @(posedge clk_ring) begin
     if (!ring_reset_n) begin
       snapshot_valid <= 1'b0;
+      refused <= 1'b0;
       update_toggle <= 1'b0;
       core_ready_seen <= 1'b0;
     end else begin
-      if (write_update) begin
+      if (update_accept) begin
         snapshot_valid <= 1'b1;
       end
-      if (write_update || (core_ready_ring && !core_ready_seen)) begin
+      if (write_update) begin
+        refused <= !shadows_supported;
+      end
+      if (update_accept || (core_ready_ring && !core_ready_seen)) begin
         update_toggle <= !update_toggle;
       end
       core_ready_seen <= core_ready_ring;
