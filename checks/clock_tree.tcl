@@ -11,10 +11,22 @@ load_timing SS
 
 # Find the sinks
 # Sinks are the clock pins of flops and macros. Clock gates are not sinks.
+# all_registers already returns a macro clock pin that has both setup checks
+# and a clock-to-output arc (a balance FIFO's rclk, a line buffer's clk), so a
+# macro pin is added only when it is not listed yet.
 set sinks [all_registers -edge_triggered -clock_pins]
+foreach pin $sinks {
+  set listed([get_full_name $pin]) 1
+}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend sinks {*}[get_pins -of_objects [get_cells [$inst getName]] -filter is_clock]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
+    if {![info exists listed([get_full_name $pin])]} {
+      lappend sinks $pin
+      set listed([get_full_name $pin]) 1
+    }
   }
 }
 puts "clock_tree: [llength $sinks] sinks"

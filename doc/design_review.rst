@@ -309,3 +309,94 @@ failing case, and the plan was changed for each.
        corrected.
      - power breakdown in the release's first run record
      - r31's breakdown (runs/r31_release_1_1_one_commit.rst): macro clock pins 32.28 mW, other macro pins 0.07 mW counted, cell leakage 0.30 mW
+
+Functional ECO plan
+===================
+
+The plan of release 1.3, an ECO on release 1.2's layout in which an UPDATE
+with a shadow out of range loads nothing and sets REFUSED, was reviewed in
+the same way against run r32's layout, the ring unit, the ECO and route
+scripts, the make stages and the sign-off configuration. Each finding below
+was shown with a failing case, and the plan was changed for each. None of
+the ECO's runs has been made yet, so every row names the check that will
+cover it and is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 28 20 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-20
+     - The ECO's route step clears the wires of the 544 clock trunk nets on
+       the wide rule before every attempt, and the router also lays again the
+       neighbors of the nets that it routes, whatever their wire type. Its
+       last attempt after DRT-1231 routes every net from its guide. In run
+       r27 the relaid trunks moved clk_core capture clocks by up to 6.8 ps
+       and took hold at FF from +12.0 to +3.7 ps.
+     - serious
+     - Only the changed nets are routed, and every other net is held. The
+       route session reads the layout from DEF with those nets as special
+       wiring, and the changed nets' wires are put back into the patched
+       database. The DRT-1231 fallback is fixed at its cause or shown not to
+       be reached.
+     - frozen check of the sign-off run on the ECO's layout, with its
+       nets_rerouted figure
+     - open
+   * - DR-21
+     - make redoes a stage when the content of its inputs changes, and
+       synthesis reads rtl/. With the new RTL in rtl/, ``make signoff`` in a
+       clean checkout would synthesize, place and route a new layout from the
+       start instead of applying the ECO.
+     - serious
+     - ``make base`` builds the base in a tree of its own from release 1.2's
+       release commit, with that commit's RTL and flow, and the base is
+       compared with r32 stage by stage. The ECO's stages start from the
+       base's final database.
+     - comparison of the base with r32, stage by stage, in the run record,
+       ``make signoff`` at the release commit in a clean checkout
+     - open
+   * - DR-22
+     - The plan's own layout comparison repeated the sign-off's frozen check
+       (cells added, removed, resized and moved, nets rerouted). With
+       files.synth left at the base netlist, the equivalence check would
+       compare the ECO's netlist with the old function.
+     - serious
+     - The ECO's sign-off configuration gets a [frozen] table that starts
+       from the base's final database and keeps the ports, pins, pin order,
+       outline, placement and clock tree. Each removed cell and added flop is
+       listed under except with its reason, the goals hold cells_moved at 0
+       and nets_rerouted within the change list's nets, and files.synth is
+       the new RTL synthesized again.
+     - frozen and equivalence checks of the sign-off run on the ECO's layout
+     - open
+   * - DR-23
+     - The tree stage cloned snapshot_gate into two gates that share its
+       enable net. A patch that drives only the gate of the new netlist lets
+       half of the snapshot load on a refused UPDATE.
+     - serious
+     - The patch copies the fan-in cones of the changed registers from the
+       new netlist, matched by register name because gate and net names
+       differ. It drives the shared enable net, so both gates follow, and
+       removes only cells left without loads. The new flop's neighbour in
+       its scan chain is in the change list.
+     - equivalence check against the new synthesis, the bench's
+       refused-UPDATE cases on the final netlist
+     - open
+   * - DR-24
+     - The proof of mutant 8 patches the write_update lines of the ring
+       unit, which the change rewrites, and the sign-off's mutant draw follows
+       the text of each expression. The draw, its survivors and the
+       mutant_survivors row in signoff/pending then change with the RTL, and
+       the draw cannot be steered onto the new logic.
+     - minor
+     - The draw is read again on the new RTL, and the proofs and the
+       mutant_survivors row are rewritten from it. The plan no longer asks
+       for the draw to reach the new logic, which the bench's new cases
+       cover.
+     - ``make mutant-proofs`` in CI, mutant scores of the sign-off run
+     - open
