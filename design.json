@@ -89,7 +89,8 @@
       "+test=reset_core",
       "+test=reset_link",
       "+test=reset_px",
-      "+test=reset_ring"
+      "+test=reset_ring",
+      "+test=refused"
     ]
   },
   "spec": "doc/specification.rst",
