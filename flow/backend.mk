@@ -76,8 +76,12 @@ $(BUILD_DIR)/5_6_hold_vt.odb: $(BUILD_DIR)/hold_vt.stamp
 	$(call openroad_stage,flow/hold_vt.tcl,$(BUILD_DIR)/hold_vt.log,3600)
 	@cat $(BUILD_DIR)/5_6_hold_vt_swaps.txt
 
-$(BUILD_DIR)/finish.stamp: $(BUILD_DIR)/5_6_hold_vt.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/5_6_hold_vt.odb $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
+# The routed database to finish: the functional ECO's since release 1.3, the hold threshold stage's
+# when FINISH_DB names it
+FINISH_DB ?= $(BUILD_DIR)/5_6_hold_vt.odb
+export FINISH_DB
+$(BUILD_DIR)/finish.stamp: $(FINISH_DB) FORCE
+	$(call stamp,$@,$(FINISH_DB) $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
 
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/finish.stamp
 	$(call openroad_stage,flow/finish.tcl,$(BUILD_DIR)/finish.log,3600)

@@ -4,10 +4,10 @@ set build $::env(BUILD_DIR)
 set platform $::env(PLATFORM_DIR)
 set_thread_count $::env(NUM_THREADS)
 
-# Read the routed database after the ECO, the skew stage's swaps, the hold round, and the threshold swaps for skew and hold after it
-# Nothing here is timed, so no library is read. Timing of the extracted
-# layout follows in final_timing.tcl, one corner a session.
-read_db $build/5_6_hold_vt.odb
+# Read the routed database
+# It is the functional ECO's, or after a full flow the hold threshold stage's. Nothing here is timed, so
+# no library is read. Timing of the extracted layout follows in final_timing.tcl, one corner a session.
+read_db $::env(FINISH_DB)
 set block [ord::get_db_block]
 
 # Rename nets that share an instance's name
