@@ -866,6 +866,40 @@ only the Liberty limit applies, so the ECO on the routed layout times the
 typical corner alone and sizes up each cluster driver whose pins exceed
 54 ps, a tenth under the limit, within its own cell family.
 
+Functional ECO
+--------------
+
+Release 1.3 changes the ring node's function on release 1.2's signed-off
+layout, so that every cell and wire that was signed off, and that chip
+integration has timed around, stays as it was. Every flow stage is redone
+when the content of its inputs changes, and synthesis reads rtl/, so the
+base is built in a tree of its own from release 1.2's release commit, with
+that commit's RTL, constraints and flow (``make base``). Run r31 showed such
+a build repeating its layout byte for byte.
+
+The change comes from the RTL. The new RTL is synthesized with the flow's
+settings, and the fan-in cones of the pins whose logic the RTL change
+rewrites are copied from it into the base's routed database: the snapshot
+valid bit, the update toggle, ring_out bit 1 and the snapshot registers'
+clock gate enable, with the new REFUSED register and its cone. Synthesis maps
+the whole design afresh, so unchanged cones differ in their gates too, and
+these pins are therefore named in the make file rather than found by
+comparison. A copy stops at a net whose cone is the same in both netlists
+and that the database still has, and at register outputs and ports. The
+tree stage had cloned the snapshot clock gate, and both copies move to the
+new enable. Logic left without loads is removed. The new register is a scan
+flop on the ring clock, placed in chain 7 just ahead of the nearest changed
+register, whose scan input it takes.
+
+The new cells go onto runs of fill and decap cells, near the pins that they
+connect to and away from M1 and M2 wires, and no other cell moves. The
+changed nets are routed in a session read from the DEF, in which every
+other routed net is a special net with its shapes as special wires, so the
+router cannot move them. Their new wires are then laid in the patched
+database. A net that only lost a removed cell's pin keeps its wire, less the
+M1 access at that pin. The changed endpoints are timed with the flow's
+margins, and no repair was needed (run r34).
+
 Sizes and margins
 =================
 

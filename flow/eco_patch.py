@@ -12,7 +12,9 @@ BASE_DEF is the routed database's DEF, whose nets the patch may read.
 """
 
 import argparse
+import gzip
 import hashlib
+import random
 import re
 import sys
 
@@ -169,6 +171,172 @@ class Netlist:
         return ends
 
 
+def read_functions(paths):
+    """Read each output pin's Boolean function from Liberty files"""
+    functions = {}
+    cell = None
+    pin = None
+    for path in paths:
+        opener = gzip.open if path.endswith(".gz") else open
+        with opener(path, "rt") as handle:
+            for line in handle:
+                match = re.match(r"\s*cell\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    cell = match.group(1)
+                    continue
+                match = re.match(r"\s*pin\s*\(\s*\"?([\w]+)\"?\s*\)", line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    text = match.group(1)
+                    text = text.replace("!", " ~").replace("*", " & ").replace("+", " | ")
+                    functions.setdefault(cell, {})[pin] = compile(text.strip(), f"{cell}/{pin}", "eval")
+    return functions
+
+
+def simulate(netlist, functions, words):
+    """Simulate the logic with random words on registers, macros and ports, named alike in both netlists"""
+    mask = (1 << words) - 1
+    values = {}
+
+    def leaf(name):
+        return random.Random(name).getrandbits(words)
+
+    for net, (cell, pin) in netlist.driver.items():
+        if cell == "PORT":
+            values[net] = leaf("PORT:" + pin)
+        elif netlist.kind(cell) != "logic":
+            values[net] = leaf(cell + "/" + pin)
+    order = []
+    state = {}
+    for net in netlist.driver:
+        if net in values or net in state:
+            continue
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in values or state.get(top) == 2:
+                stack.pop()
+                continue
+            cell, pin = netlist.driver[top]
+            master, pins = netlist.cells[cell]
+            inputs = [n for p, n in pins.items() if netlist.driver.get(n) != (cell, p)]
+            waiting = [n for n in inputs if n in netlist.driver and n not in values and state.get(n) != 2]
+            if state.get(top) == 1 or not waiting:
+                state[top] = 2
+                order.append(top)
+                stack.pop()
+                continue
+            state[top] = 1
+            stack.extend(n for n in waiting if state.get(n) != 1)
+    for net in order:
+        cell, pin = netlist.driver[net]
+        master, pins = netlist.cells[cell]
+        function = functions.get(master, {}).get(pin)
+        if function is None:
+            values[net] = random.Random("unknown:" + net).getrandbits(words)
+            continue
+        scope = {}
+        for p, n in pins.items():
+            if netlist.driver.get(n) == (cell, p):
+                continue
+            if CONSTANT.match(n):
+                scope[p] = mask if n.endswith("1") else 0
+            else:
+                scope[p] = values.get(n, 0)
+        values[net] = eval(function, {}, scope) & mask
+    return values
+
+
+def support(netlist, net):
+    """List the registers, macro outputs and ports that a net's cone reads"""
+    leaves = set()
+    seen = set()
+    stack = [net]
+    while stack:
+        top = stack.pop()
+        if top in seen:
+            continue
+        seen.add(top)
+        driver = netlist.driver.get(top)
+        if driver is None:
+            if not CONSTANT.match(top):
+                leaves.add("U:" + top)
+            continue
+        cell, pin = driver
+        if cell == "PORT":
+            leaves.add("PORT:" + pin)
+        elif netlist.kind(cell) != "logic":
+            leaves.add(cell + "/" + pin)
+        else:
+            for p, n in netlist.cells[cell][1].items():
+                if netlist.driver.get(n) != (cell, p):
+                    stack.append(n)
+    return leaves
+
+
+def cone_values(netlist, functions, net, leaf_values):
+    """Evaluate a net's cone from given leaf values"""
+    mask = (1 << (1 << len(leaf_values))) - 1
+    values = {}
+    stack = [net]
+    while stack:
+        top = stack[-1]
+        if top in values:
+            stack.pop()
+            continue
+        if CONSTANT.match(top):
+            values[top] = mask if top.endswith("1") else 0
+            stack.pop()
+            continue
+        cell, pin = netlist.driver[top]
+        if cell == "PORT":
+            values[top] = leaf_values["PORT:" + pin]
+            stack.pop()
+            continue
+        if netlist.kind(cell) != "logic":
+            values[top] = leaf_values[cell + "/" + pin]
+            stack.pop()
+            continue
+        master, pins = netlist.cells[cell]
+        inputs = [n for p, n in pins.items() if netlist.driver.get(n) != (cell, p)]
+        waiting = [n for n in inputs if n not in values]
+        if waiting:
+            stack.extend(waiting)
+            continue
+        scope = {p: values[n] for p, n in pins.items() if netlist.driver.get(n) != (cell, p)}
+        values[top] = eval(functions[master][pin], {}, scope) & mask
+        stack.pop()
+    return values[net]
+
+
+def same_function(base, new, functions, base_net, new_net, limit=16):
+    """Prove two nets equal, or opposite, by every value of their common inputs"""
+    leaves = support(new, new_net)
+    if leaves != support(base, base_net) or len(leaves) > limit or any(l.startswith("U:") for l in leaves):
+        return None
+    count = 1 << len(leaves)
+    leaf_values = {}
+    for index, leaf in enumerate(sorted(leaves)):
+        value = 0
+        for pattern in range(count):
+            if (pattern >> index) & 1:
+                value |= 1 << pattern
+        leaf_values[leaf] = value
+    try:
+        new_value = cone_values(new, functions, new_net, leaf_values)
+        base_value = cone_values(base, functions, base_net, leaf_values)
+    except KeyError:
+        return None
+    if new_value == base_value:
+        return "same"
+    if new_value == ((1 << count) - 1) ^ base_value:
+        return "opposite"
+    return None
+
+
 def read_directions(paths):
     directions = {}
     for path in paths:
@@ -201,6 +369,7 @@ def main():
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--ends", nargs="+", required=True, help="cone ends that the change touches, CELL/PIN")
+    parser.add_argument("--liberty", nargs="+", required=True, help="Liberty files with the cells' functions")
     args = parser.parse_args()
 
     directions = read_directions(args.lefs)
@@ -253,10 +422,36 @@ def main():
         if counts[signature] == 1 and net in database_nets and base.driver[net][0] != "PORT":
             known[signature] = net
 
+    # Nets of the base with the same function
+    # Where synthesis built a cone of other gates, its net is still found by its function. Both netlists
+    # are simulated with the same random words on registers, macro outputs and ports to find candidates,
+    # and a candidate is taken only if it reads the same registers and ports, at most 16 of them, and
+    # every value of those gives it the same value, or the opposite one, through an inverter. Random
+    # words alone would take a rare condition, such as a decoded address, for no condition at all.
+    words = 256
+    functions = read_functions(args.liberty)
+    base_values = simulate(base, functions, words)
+    new_values = simulate(new, functions, words)
+    by_value = {}
+    for net, value in sorted(base_values.items()):
+        if net in database_nets and base.driver[net][0] != "PORT" and base.kind(base.driver[net][0]) == "logic":
+            by_value.setdefault(value, []).append(net)
+    proved = {}
+
+    def functional_match(net, value):
+        """Find a base net that has the function of a new net, or its opposite"""
+        for candidate_value in (value, ((1 << words) - 1) ^ value):
+            for candidate in by_value.get(candidate_value, []):
+                outcome = same_function(base, new, functions, candidate, net)
+                if outcome is not None:
+                    return outcome, candidate
+        return None
+
     # Walk each changed cone back to known nets
     copied = {}
     new_nets = {}
     leaves = {}
+    inverted = {}
 
     def target(net):
         """Name the database net for a net of the new netlist"""
@@ -264,6 +459,21 @@ def main():
         if signature in known:
             leaves[net] = known[signature]
             return known[signature]
+        value = new_values.get(net)
+        if value is not None and value not in (0, (1 << words) - 1):
+            if net not in proved:
+                proved[net] = functional_match(net, value)
+            if proved[net] is not None:
+                outcome, base_net = proved[net]
+                if outcome == "same":
+                    leaves[net] = base_net
+                    return base_net
+                if net not in inverted:
+                    inverted[net] = base_net
+                    new_nets[net] = args.prefix + "net" + re.sub(r"\W", "_", net)
+                    copied["inverter" + re.sub(r"\W", "_", net)] = ("INVx1_ASAP7_75t_L", {"A": "=" + base_net, "Y": net})
+                    leaves[net + "~"] = base_net
+                return new_nets[net]
         driver = new.driver.get(net)
         if driver is None:
             sys.exit(f"eco_patch: net {net} of a changed cone has no driver")
@@ -295,7 +505,7 @@ def main():
         seen.add(net)
         if CONSTANT.match(net):
             sys.exit(f"eco_patch: constant {net} in a changed cone")
-        if target(net) in database_nets or target(net).startswith("@"):
+        if target(net) in database_nets or target(net).startswith("@") or net in inverted:
             continue
         driver = new.driver[net]
         if driver[0] in new_registers:
@@ -317,7 +527,8 @@ def main():
         out.write("}\n")
         out.write("set eco_cells {\n")
         for cell, (master, pins) in sorted(copied.items()):
-            connections = " ".join(f"{pin} {{{target(net)}}}" for pin, net in sorted(pins.items()))
+            connections = " ".join(f"{pin} {{{net[1:] if net.startswith('=') else target(net)}}}"
+                                   for pin, net in sorted(pins.items()))
             out.write(f"  {{{args.prefix}{re.sub(r'[^A-Za-z0-9_.]', '_', cell)} {master} {{{connections}}}}}\n")
         out.write("}\n")
         out.write("set eco_registers {\n")

@@ -8,16 +8,19 @@ ECO_ENDS := ring.snapshot_valid_reg/D ring.update_sync.d_reg/D ring_out[1]_reg/D
 ECO_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
   $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+ECO_LIBERTY := $(foreach group,AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 SIMPLE_LVT_SS_nldm_211120 \
+  INVBUF_LVT_SS_nldm_220122,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group).lib.gz)
 
 .PHONY: functional-eco
 
 # Patch from the two netlists
+# The synthesis of the base netlist uses the LVT cells alone, whose functions the patch reads.
 $(BUILD_DIR)/eco_patch.stamp: $(BUILD_DIR)/synth.v $(BASE_OUTPUTS) FORCE
-	$(call stamp,$@,$(BASE_DIR)/synth.v $(BASE_DIR)/6_final.def $(BUILD_DIR)/synth.v flow/eco_patch.py,ECO_ENDS=$(ECO_ENDS))
+	$(call stamp,$@,$(BASE_DIR)/synth.v $(BASE_DIR)/6_final.def $(BUILD_DIR)/synth.v $(ECO_LIBERTY) flow/eco_patch.py,ECO_ENDS=$(ECO_ENDS))
 
 $(BUILD_DIR)/6_0_eco_patch.tcl: $(BUILD_DIR)/eco_patch.stamp
 	timeout 600 python3 flow/eco_patch.py $(BASE_DIR)/synth.v $(BUILD_DIR)/synth.v $(BASE_DIR)/6_final.def $(ECO_LEFS) \
-	  --ends $(foreach end,$(ECO_ENDS),'$(end)') --tcl $@ --report $(BUILD_DIR)/6_0_eco_patch.txt
+	  --liberty $(ECO_LIBERTY) --ends $(foreach end,$(ECO_ENDS),'$(end)') --tcl $@ --report $(BUILD_DIR)/6_0_eco_patch.txt
 
 # Netlist patch and placement of the new cells
 $(BUILD_DIR)/eco_netlist.stamp: $(BUILD_DIR)/6_0_eco_patch.tcl FORCE

@@ -15,7 +15,9 @@ for file in synth.v 2_floorplan.odb 2_pdn.odb 3_place.odb 4_1_tree.odb 4_cts.odb
     echo "compare: $file DIFFERS"; status=1
   fi
 done
-if diff <(grep -v '^\*DATE' "$a/6_final.spef") <(grep -v '^\*DATE' "$b/6_final.spef") > /dev/null 2>&1; then
+if [ ! -r "$a/6_final.spef" ] || [ ! -r "$b/6_final.spef" ]; then
+  echo "compare: 6_final.spef missing"; status=1
+elif diff <(grep -v '^\*DATE' "$a/6_final.spef") <(grep -v '^\*DATE' "$b/6_final.spef") > /dev/null 2>&1; then
   echo "compare: 6_final.spef same apart from its date line"
 else
   echo "compare: 6_final.spef DIFFERS"; status=1
