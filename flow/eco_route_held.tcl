@@ -157,6 +157,27 @@ foreach net [$block getNets] {
 }
 puts "Held nets: $held, as $shapes special shapes"
 
+# Block the places of earlier attempts' violations
+# The rule check after an earlier attempt found a violation of a changed net there, against a held net
+# (corner spacing, which the router does not keep to special wiring). A blockage a track wider on each
+# side keeps the changed net's new route away.
+set blockages 0
+if {[file exists $::env(ECO_BLOCKS)]} {
+  set file [open $::env(ECO_BLOCKS)]
+  foreach line [split [string trim [read $file]] "\n"] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign $line layer_name x1 y1 x2 y2
+    set layer [$tech findLayer $layer_name]
+    set pad [$layer getPitch]
+    odb::dbObstruction_create $block $layer [expr {$x1 - $pad}] [expr {$y1 - $pad}] [expr {$x2 + $pad}] [expr {$y2 + $pad}]
+    incr blockages
+  }
+  close $file
+}
+puts "Blockages from earlier attempts: $blockages"
+
 # Route the changed nets
 # Layers and adjustment are those of the flow's global and detailed routing.
 set_routing_layers -signal M2-M7 -clock M5-M7

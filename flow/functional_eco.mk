@@ -31,14 +31,30 @@ $(BUILD_DIR)/6_1_eco_netlist.odb: $(BUILD_DIR)/eco_netlist.stamp
 	@grep -E '^ECO netlist' $(BUILD_DIR)/eco_netlist.log
 
 # Routing of the changed nets alone, every other net held
+# Each attempt routes the changed nets again, away from the places where the rule check after the
+# earlier attempts found them in violation.
+ECO_DRC_ATTEMPTS ?= 4
 $(BUILD_DIR)/eco_route.stamp: $(BUILD_DIR)/6_1_eco_netlist.odb FORCE
-	$(call stamp,$@,$(BUILD_DIR)/6_1_eco_netlist.odb $(BUILD_DIR)/6_1_eco_netlist.def $(BUILD_DIR)/6_1_eco_netlist_nets.txt flow/eco_route_held.tcl flow/eco_lay_wires.tcl,DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) $(OPENROAD_VERSION))
+	$(call stamp,$@,$(BUILD_DIR)/6_1_eco_netlist.odb $(BUILD_DIR)/6_1_eco_netlist.def $(BUILD_DIR)/6_1_eco_netlist_nets.txt flow/eco_route_held.tcl flow/eco_lay_wires.tcl,DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) ECO_DRC_ATTEMPTS=$(ECO_DRC_ATTEMPTS) $(OPENROAD_VERSION))
 
 $(BUILD_DIR)/6_2_eco_route.odb: $(BUILD_DIR)/eco_route.stamp
-	$(call eco_session,ECO_STAGE=6_2_eco_route ECO_DEF=$(BUILD_DIR)/6_1_eco_netlist.def ECO_NETS=$(BUILD_DIR)/6_1_eco_netlist_nets.txt,flow/eco_route_held.tcl,$(BUILD_DIR)/eco_route_held.log,5400)
-	@grep -E "^(Held nets|Violations|Changed nets)" $(BUILD_DIR)/eco_route_held.log
-	$(call eco_session,ECO_STAGE=6_2_eco_route ECO_DB=$(BUILD_DIR)/6_1_eco_netlist.odb ECO_WIRES=$(BUILD_DIR)/6_2_eco_route_wires.tcl ECO_NETS=$(BUILD_DIR)/6_1_eco_netlist_nets.txt,flow/eco_lay_wires.tcl,$(BUILD_DIR)/eco_lay_wires.log,1800)
-	@grep -E '^Changed nets laid' $(BUILD_DIR)/eco_lay_wires.log
+	@rm -f $(BUILD_DIR)/6_2_eco_route_blocks.txt
+	@for attempt in $$(seq 1 $(ECO_DRC_ATTEMPTS)); do \
+	  echo "eco_route_held: attempt $$attempt, log in $(BUILD_DIR)/eco_route_held_$$attempt.log"; \
+	  ECO_STAGE=6_2_eco_route ECO_DEF=$(BUILD_DIR)/6_1_eco_netlist.def ECO_NETS=$(BUILD_DIR)/6_1_eco_netlist_nets.txt \
+	    ECO_BLOCKS=$(BUILD_DIR)/6_2_eco_route_blocks.txt QT_QPA_PLATFORM=offscreen timeout 5400 \
+	    openroad -no_init -no_splash -exit -threads $(NUM_THREADS) flow/eco_route_held.tcl \
+	    > $(BUILD_DIR)/eco_route_held_$$attempt.log 2>&1 || { tail -20 $(BUILD_DIR)/eco_route_held_$$attempt.log; exit 1; }; \
+	  grep -E "^(Held nets|Blockages|Violations|Changed nets)" $(BUILD_DIR)/eco_route_held_$$attempt.log; \
+	  ECO_STAGE=6_2_eco_route ECO_DB=$(BUILD_DIR)/6_1_eco_netlist.odb ECO_WIRES=$(BUILD_DIR)/6_2_eco_route_wires.tcl \
+	    ECO_NETS=$(BUILD_DIR)/6_1_eco_netlist_nets.txt ECO_BLOCKS=$(BUILD_DIR)/6_2_eco_route_blocks.txt \
+	    QT_QPA_PLATFORM=offscreen timeout 1800 openroad -no_init -no_splash -exit -threads $(NUM_THREADS) \
+	    flow/eco_lay_wires.tcl > $(BUILD_DIR)/eco_lay_wires_$$attempt.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(Changed nets laid|Rule check)" $(BUILD_DIR)/eco_lay_wires_$$attempt.log; \
+	  if [ $$status -eq 0 ]; then exit 0; fi; \
+	  if [ $$status -ne 3 ]; then tail -20 $(BUILD_DIR)/eco_lay_wires_$$attempt.log; exit 1; fi; \
+	done; echo "eco_route: violations left after $(ECO_DRC_ATTEMPTS) attempts"; exit 1
 
 functional-eco: $(BUILD_DIR)/6_2_eco_route.odb
 
