@@ -37,11 +37,12 @@ The block is signed off. The sign-off of r22 gave **SIGNOFF PASS** in
 **SIGNOFF PASS** again in the release run. `Sign-off status`_ gives the
 figures.
 
-The current release is 1.2, run r32 (release commit 9868b8a), signed off in
-both speed grades with the outline and pins of release 1.0. `Power`_ gives
-its power and what changed in the clocking of the macros. The other
-sections still give the figures of r20 or of release 1.1 (r30) where they
-say so, and runs/r32_balance_fifo_clock_gates.rst gives r32's.
+The current release is 1.3, run r34, a functional ECO on release 1.2's
+layout (run r32, release commit 9868b8a) that refuses an UPDATE with a value
+outside the supported ranges. `Release 1.3`_ gives the change, and `Power`_
+gives release 1.2's power and the clocking of the macros. The other sections
+still give the figures of r20 or of release 1.1 (r30) where they say so, and
+the run records give r32's and r34's.
 
 
 Outline and pins
@@ -503,6 +504,56 @@ release 1.0 did not have; release 1.0's leakage was not recorded, so the
 difference is not known. clk_core's insertion delay on r30 is 326.6 ps,
 against 345.6 ps on release 1.0.
 
+
+Release 1.3
+===========
+
+Release 1.3 changes one rule of the configuration ring. An UPDATE written
+while PICTURE_ROWS holds a value outside 1 to 1,080 or BITS_PER_BLOCK one
+outside 32 to 384 now loads nothing: the snapshot, its valid bit and the
+core's configuration stay as they were, and the core is not signalled. It
+sets REFUSED, the new FLAGS bit 1, which the next accepted UPDATE and the
+ring reset clear. Before release 1.3 such an UPDATE loaded the snapshot and
+the data path's behaviour with it was not defined. The *vdcm_decoder
+interface*, section *Configuration ring*, gives the rule and every case in
+which a refused UPDATE meets another request. Ports, pins, register
+addresses and reset values are unchanged, and so are the pixels of every
+case that worked before.
+
+The change was made as an ECO on release 1.2's routed layout, which the
+flow builds again from release 1.2's release commit (run r33 found it equal
+to r32 byte for byte). Every cell and wire outside the change list is as
+released, and the sign-off's frozen check holds the layout to that:
+
+.. list-table:: Change list of run r34
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Count
+   * - Logic cells added
+     - 27, copied from the new synthesis into the ring node
+   * - Registers added
+     - 1, ring.refused_reg, an SDFHx1 scan flop on the ring clock
+   * - Logic cells removed
+     - 9, the old cones' gates left without loads
+   * - Cells moved or resized
+     - none
+   * - Nets changed and routed again
+     - 79, among them the ring clock leaf net and the scan enable net of the
+       new flop, and the scan input of the flop that follows it in chain 7
+   * - Fill and decap cells
+     - those under the new cells removed, free sites filled again
+
+Chain 7 (clk_ring) now holds 95 flops and its scan_out is inverted, because
+the new flop's output inverts. The other chains are as in release 1.2.
+
+Of the hand-off views, the GDS, the netlists, the SPEF and the LEF abstract
+change with the new cells and wires. The timing models change only in the
+ring's arcs, whose paths the new logic lengthens by a few gates, and the SDC
+files are release 1.2's, because no constraint changed. Timing outside
+clk_ring is release 1.2's to the picosecond (run r34), since no clock or
+data wire of the other domains moved.
 
 Power
 =====
