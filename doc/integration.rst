@@ -548,12 +548,11 @@ released, and the sign-off's frozen check holds the layout to that:
 Chain 7 (clk_ring) now holds 95 flops and its scan_out is inverted, because
 the new flop's output inverts. The other chains are as in release 1.2.
 
-Of the hand-off views, the GDS, the netlists, the SPEF and the LEF abstract
-change with the new cells and wires. The timing models change only in the
-ring's arcs, whose paths the new logic lengthens by a few gates, and the SDC
-files are release 1.2's, because no constraint changed. Timing outside
-clk_ring is release 1.2's to the picosecond (run r34), since no clock or
-data wire of the other domains moved.
+The GDS, the netlists and the SPEF change with the new cells and wires, and
+no constraint changed. Timing outside clk_ring is release 1.2's to the tenth
+of a picosecond in r34's first attempt, since no clock or data wire of the
+other domains moved. ``make views`` has not yet been run on release 1.3's
+layout, so which views differ from release 1.2's is not yet read.
 
 Power
 =====
