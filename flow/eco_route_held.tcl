@@ -159,8 +159,9 @@ puts "Held nets: $held, as $shapes special shapes"
 
 # Block the places of earlier attempts' violations
 # The rule check after an earlier attempt found a violation of a changed net there, against a held net
-# (corner spacing, which the router does not keep to special wiring). A blockage a track wider on each
-# side keeps the changed net's new route away.
+# (corner spacing, which the router does not keep to special wiring). A blockage over the violation's
+# own box keeps the changed net's new route a spacing away from it. A wider one covered the pin access
+# of the changed net itself in r34.
 set blockages 0
 if {[file exists $::env(ECO_BLOCKS)]} {
   set file [open $::env(ECO_BLOCKS)]
@@ -170,8 +171,7 @@ if {[file exists $::env(ECO_BLOCKS)]} {
     }
     lassign $line layer_name x1 y1 x2 y2
     set layer [$tech findLayer $layer_name]
-    set pad [$layer getPitch]
-    odb::dbObstruction_create $block $layer [expr {$x1 - $pad}] [expr {$y1 - $pad}] [expr {$x2 + $pad}] [expr {$y2 + $pad}]
+    odb::dbObstruction_create $block $layer $x1 $y1 [expr {max($x2, $x1 + 1)}] [expr {max($y2, $y1 + 1)}]
     incr blockages
   }
   close $file
@@ -198,6 +198,17 @@ if {$failed} {
 }
 set violations [drt::detailed_route_num_drvs]
 puts "Violations after routing: $violations"
+
+# Leave violations against a blockage to the rule check that follows
+# A blockage is no metal, so only the check on the laid database, where it is gone, judges those places.
+set file [open $build/${stage}_drc.rpt]
+set report [read $file]
+close $file
+set blocked [regexp -all {srcs: obstruction:} $report]
+if {$blocked > 0} {
+  puts "Violations against a blockage, left to the rule check: $blocked"
+  set violations [expr {$violations - $blocked}]
+}
 if {[regexp {DRT-1231} $route_log]} {
   puts "Error: a pin without access point (DRT-1231)"
   exit 1
