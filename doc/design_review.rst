@@ -317,9 +317,7 @@ The plan of release 1.3, an ECO on release 1.2's layout in which an UPDATE
 with a shadow out of range loads nothing and sets REFUSED, was reviewed in
 the same way against run r32's layout, the ring unit, the ECO and route
 scripts, the make stages and the sign-off configuration. Each finding below
-was shown with a failing case, and the plan was changed for each. None of
-the ECO's runs has been made yet, so every row names the check that will
-cover it and is open.
+was shown with a failing case, and the plan was changed for each. Runs r33 and r34 cover the rows.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +344,7 @@ cover it and is open.
        be reached.
      - frozen check of the sign-off run on the ECO's layout, with its
        nets_rerouted figure
-     - open
+     - r34: frozen check passed, nets_rerouted 79 of 79, no DRT-1231 (the ECO route has no fallback); its first attempt broke corner spacing against the held wiring, fixed by the router's rule check and blockages
    * - DR-21
      - make redoes a stage when the content of its inputs changes, and
        synthesis reads rtl/. With the new RTL in rtl/, ``make signoff`` in a
@@ -359,7 +357,7 @@ cover it and is open.
        base's final database.
      - comparison of the base with r32, stage by stage, in the run record,
        ``make signoff`` at the release commit in a clean checkout
-     - open
+     - r33: the base equal to r32 stage by stage; r34 built on it in the same clone, not from an empty folder at one commit
    * - DR-22
      - The plan's own layout comparison repeated the sign-off's frozen check
        (cells added, removed, resized and moved, nets rerouted). With
@@ -373,7 +371,7 @@ cover it and is open.
        and nets_rerouted within the change list's nets, and files.synth is
        the new RTL synthesized again.
      - frozen and equivalence checks of the sign-off run on the ECO's layout
-     - open
+     - r34: frozen, equiv against the new synthesis and rtl passed
    * - DR-23
      - The tree stage cloned snapshot_gate into two gates that share its
        enable net. A patch that drives only the gate of the new netlist lets
@@ -386,7 +384,7 @@ cover it and is open.
        its scan chain is in the change list.
      - equivalence check against the new synthesis, the bench's
        refused-UPDATE cases on the final netlist
-     - open
+     - r34: equiv passed, the bench's refused-UPDATE runs passed on the final netlist (gatesim)
    * - DR-24
      - The proof of mutant 8 patches the write_update lines of the ring
        unit, which the change rewrites, and the sign-off's mutant draw follows
@@ -399,4 +397,4 @@ cover it and is open.
        for the draw to reach the new logic, which the bench's new cases
        cover.
      - ``make mutant-proofs`` in CI, mutant scores of the sign-off run
-     - open
+     - draws read again on the new RTL: 28 of 30 (default) and 28 of 30 (seed 1); make mutant-proofs proves 6, 27, 28 and 102

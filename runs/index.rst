@@ -324,6 +324,24 @@ Table
      - 0
      - 0 (sign-off and router)
      - 84.02 mW in func_1g, 80.07 mW in func; 69,937 placed cells; SLVT 22.47%; clk_core insertion 323.0 ps, skew 70.1 ps
+   * - r33
+     - 9a4934a
+     - make base in a fresh clone: release 1.2's commit 9868b8a extracted and built in its own tree as the base of the functional ECO; every stage byte for byte r32's (runs/r33_base_of_release_1_3.rst)
+     - +67.5
+     - 0.0
+     - +12.0
+     - 0
+     - 0 (router)
+     - r32's layout
+   * - r34
+     - 1d2a1ff
+     - functional ECO on r33's base: 28 cells added, 9 removed, 79 nets routed with every other net held; first attempt (6995e2d) five corner spacing violations against held wiring, second (360dc34) clean after the router's rule check and blockages; SIGNOFF PASS (29 checks, frozen included), every project check passes: release 1.3 (runs/r34_functional_eco.rst)
+     - +67.5
+     - 0.0
+     - +12.0
+     - 0
+     - 0 (sign-off and router)
+     - 84.02 mW in func_1g, 80.07 mW in func; 69,956 placed cells; nets_rerouted 79, cells_moved 0
 
 Releases
 --------

@@ -80,5 +80,73 @@ and broke the slew limit on four pins. Matching nets by function (random
 simulation for candidates, every input value for the proof) joined those
 cones to the base's own nets, and the slew limits held.
 
-Not run at this landing: the second attempt's routing and sign-off,
-``--release``, ``make views`` and the power check alone in ``func``.
+Second attempt, at 360dc34 and 1d2a1ff
+--------------------------------------
+
+The route stage's first rule check found the five violations and blocked
+them, with a blockage a track wider than each box. The second routing then
+shorted a blockage with _052314_'s own pin access (the router's report,
+``srcs: obstruction: net:_052314_``), and the stage stopped. A blockage now
+covers only the violation's box, and violations against a blockage are left
+to the rule check, since a blockage is no metal (360dc34)::
+
+   eco_route_held: attempt 1 ... Violations after routing: 0
+   Rule check around the changed nets: 5 violations with a changed net, 0 between held nets alone
+   eco_route_held: attempt 2 ... Blockages from earlier attempts: 5
+   Violations after routing: 0
+   Rule check around the changed nets: 0 violations with a changed net, 0 between held nets alone
+
+Its sign-off passed routing and drc, and failed only because the two
+pending rows of the first attempt had nothing left under them. They were
+removed (1d2a1ff), and ``make signoff SIGNOFF_ARGS=--record`` ran again in
+the same clone, with every flow stage up to date.
+
+.. image:: r34_route.png
+   :width: 450
+
+*Run r34, release 1.3's routed layout, drawn by the final stage.*
+
+The netlist stage did not change between the attempts: the same 28 cells
+added, 9 removed and 79 nets changed, the new flop ahead of ring_out[1]_reg
+in chain 7 on clknet_cluster_206. The changed endpoints meet setup at SS by
+5,247.6 ps and hold at FF by 19.6 ps in func_1g and shift.
+
+Result
+------
+
+The sign-off of 1d2a1ff::
+
+   PASS  frozen       7 of 7 items passed
+         note: placement: frozen.except allows 9 changes
+         note: clock_tree: frozen.except allows 1 changes
+   PASS  routing  ...  PASS  drc  ...  PASS  equiv  ...  PASS  rtl  ...  PASS  goals
+   SIGNOFF PASS vdcm_decoder: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+
+and then ``signoff: SIGNOFF PASS, and the project's checks passed``.
+
+=========================  ==================  ==================
+Figure                     r32 (release 1.2)   r34 (release 1.3)
+=========================  ==================  ==================
+cells_added / removed      -                   28 / 9
+cells_moved / resized      -                   0 / 0
+nets_rerouted              -                   79 (goal 79)
+setup, func_1g at SS       +67.5 ps            +67.5 ps
+hold at FF                 +12.0 ps            +12.0 ps
+clk_ring hold at FF        +12.3 ps            +14.4 ps (flow)
+power_mw, func_1g          84.018              84.018
+power check alone, func    80.07               80.071
+IR drop                    1.40%               1.40%
+placed cells               69,937              69,956
+clk_core skew, insertion   70.1, 323.0 ps      70.1, 323.0 ps
+clk_ring skew (check)      4.7 ps              5.2 ps
+lanes (worst SS and FF)    169.6 / 125.3 ps    169.6 / 125.3 ps
+chain 7                    94 flops            95 flops, inverted
+=========================  ==================  ==================
+
+``--release`` and ``make views`` ran after it in the same clone (see the
+run table). The run is not a clean checkout with an empty build folder end
+to end at one commit: the base in its build folder was built by r33 at
+9a4934a, whose flow/base.mk is the same as the release commit's, and the
+ECO's stages ran at 6995e2d, 360dc34 and 1d2a1ff in turn, each make redoing
+the stages whose inputs had changed.
+

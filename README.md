@@ -11,18 +11,19 @@ decoder is not claimed to conform to VDC-M. The
 [vdcm_decoder specification](doc/specification.rst) defines every code and
 rule that it decodes.
 
-<img src="runs/r32_route.png" width="450" alt="Routed layout of run r32">
+<img src="runs/r34_route.png" width="450" alt="Routed layout of run r34">
 
-*Run r32, release 1.2's routed layout on M3 to M7, with the line buffer macros
+*Run r34, release 1.3's routed layout on M3 to M7, with the line buffer macros
 along the north edge and the balance FIFO macros along the south edge.*
 
 ## Status
 
 | Release | clk_core | Layout | Release commit | Status |
-|---|---|---|---|---|
+|---|---|---|---|---|---|
 | 1.0 | 850 MHz (`func`) | run [r22](runs/r22_clean_checkout.rst) | eed0b28 | signed off |
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
+| 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r34](runs/r34_functional_eco.rst), an ECO on release 1.2's layout | 1d2a1ff | signed off |
 | 1.3 | as release 1.2, UPDATE with out-of-range values refused (FLAGS bit 1) | run [r34](runs/r34_functional_eco.rst), an ECO on release 1.2's layout | not yet | not signed off: five corner spacing violations in the first attempt, repair run under way |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
@@ -33,6 +34,15 @@ against targets of 94.0 and 87.5 mW, 10% under release 1.1. Runs r22, r31
 (release 1.1 again) and r32 were built end to end at their release commits
 in fresh clones, where the sign-off cannot judge the lock, so the lock was
 run in the project's checkout, where it passed.
+
+Release 1.3 is a functional ECO on release 1.2's routed layout: an UPDATE
+with PICTURE_ROWS outside 1 to 1,080 or BITS_PER_BLOCK outside 32 to 384
+loads nothing and sets FLAGS bit 1. `make signoff` builds release 1.2's
+layout from its release commit in build/base (`make base`), copies the
+changed logic from the new synthesis into it and routes only the changed
+nets, and the sign-off's frozen check passed with no cell moved and 79 nets
+rerouted, the change list's nets. Run r34 was not built from an empty build
+folder at one commit: its base came from run r33 in the same clone.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
@@ -45,28 +55,28 @@ hold figures are the worst of SS and FF. Macro paths, power and IR drop rest
 on typical-only SRAM views and are estimates. [Runs](runs/index.rst) gives the
 full figures.
 
-| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) |
-|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` |
-| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` |
-| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF |
-| Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
-| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps |
-| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps |
-| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most |
-| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps |
-| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps |
-| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) |
-| Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same |
-| DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass |
-| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` |
-| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` |
-| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 |
-| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% |
-| Scan shift and reset simulations (check) | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 663 s for `.ci/run` in a local fresh clone at 150d2f8 beside other runs, not yet timed by the landing CI |
+| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r34) |
+|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included |
+| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` |
+| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF |
+| Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
+| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps | setup 169.6 ps, hold 125.3 ps |
+| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps | 3.3 ps |
+| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most |
+| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps |
+| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps |
+| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) |
+| Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same | the same |
+| DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass | pass |
+| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` |
+| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` |
+| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 |
+| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% |
+| Scan shift and reset simulations (check) | pass | pass | pass | pass | pass |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 663 s for `.ci/run` in a local fresh clone at 150d2f8 beside other runs, not yet timed by the landing CI | 521 s for `.ci/run` in a local fresh clone at 6995e2d beside other runs, not yet timed by the landing CI |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
@@ -75,13 +85,13 @@ with that 0.78 mW added the power is 80.85 and 84.80 mW.
 
 ## Open items
 
-signoff/pending holds the row mutant_survivors, which release 1.0 left open.
-Mutant 24 of the default draw (raster_row bit 9) is caught only by `make tall`, a run of over 70 s kept out
-of the bench's run list, so the sign-off counts it as a survivor. The four
-survivors of the `--seed 1` draw are proved equivalent by `make mutant-proofs`,
-mutant 8 only while the ring and data-path resets are kept 47 ns apart, which
-the specification does not require, and 27 and 102 under picture-start
-conditions argued from the RTL.
+signoff/pending holds the row mutant_survivors, which release 1.0 left open
+and release 1.3 rewrote from the draws of its RTL. Mutant 6 of the default
+draw is proved equivalent by `make mutant-proofs`, and mutant 24 (raster_row
+bit 9) is caught only by `make tall`, a run of about 50 s kept out of the
+bench's run list. The three survivors of the `--seed 1` draw (27, 28 and
+102) are proved by `make mutant-proofs`, 28 under the demultiplexer's credit
+loop and 27 and 102 under picture-start conditions argued from the RTL.
 
 A second row, power_macro_bus_pins, is a fault of the sign-off command: its
 power check counts no internal power on the macros' address and data pins,
@@ -113,9 +123,14 @@ checks that need no layout, the flow through placement with its early
 sign-off and floorplan check, and the metastability run and mutant proofs,
 side by side.
 
-`make signoff` runs the flow to GDS, the whole sign-off and the project's
-checks, which takes hours. Each flow stage has its own target, from
-`make synth` to `make finish`, redone when its inputs change. `make views`
+`make signoff` builds the base (`make base`, release 1.2's layout from its
+release commit, about 2.5 hours), synthesizes rtl/, runs the functional ECO
+(`make functional-eco`) and the final stage, then the whole sign-off and the
+project's checks, `make eco-timing` among them. Each stage is redone when
+its inputs' content changes. The flow's stages from `make synth` to
+`make hold-vt` still build a layout of rtl/ from scratch, as CI does
+through placement, but `make finish` now finishes the ECO's database unless
+FINISH_DB names another. `make views`
 writes and reads back the hand-off views. `make power-breakdown` splits the
 sign-off's workload power by macro pin, clock, unit and threshold voltage in
 both grades, and `make power-stage` estimates it before detailed routing.
