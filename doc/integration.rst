@@ -539,20 +539,26 @@ released, and the sign-off's frozen check holds the layout to that:
      - 9, the old cones' gates left without loads
    * - Cells moved or resized
      - none
-   * - Nets changed and routed again
-     - 79, among them the ring clock leaf net and the scan enable net of the
-       new flop, and the scan input of the flop that follows it in chain 7
+   * - Nets changed
+     - 79, of which 68 were routed again and 2 kept their wires less the M1
+       access at a removed pin; among them are the ring clock leaf net and
+       the scan enable net of the new flop, and the scan input of the flop
+       that follows it in chain 7
    * - Fill and decap cells
      - those under the new cells removed, free sites filled again
 
 Chain 7 (clk_ring) now holds 95 flops and its scan_out is inverted, because
 the new flop's output inverts. The other chains are as in release 1.2.
 
-The GDS, the netlists and the SPEF change with the new cells and wires, and
-no constraint changed. Timing outside clk_ring is release 1.2's to the tenth
-of a picosecond in r34's first attempt, since no clock or data wire of the
-other domains moved. ``make views`` has not yet been run on release 1.3's
-layout, so which views differ from release 1.2's is not yet read.
+``make views`` built and read back all 19 views of r34. Against release
+1.2's (r32), the LEF abstract and the pin table are the same. The GDS, the
+netlists and the SPEF change with the new cells and wires. The timing
+models change in area, in the pin capacitance of clk_ring and of three
+ring_out pins, and in the ring's arcs. The view SDC files differ only in the
+budgets of the 18 ports timed against clk_ring, which follow its latency
+at the ring's registers and moved by 0.08 ps, because no constraint
+changed. Timing outside clk_ring is release 1.2's to the tenth of a
+picosecond in r34, since no clock or data wire of the other domains moved.
 
 Power
 =====
