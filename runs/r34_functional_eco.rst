@@ -143,8 +143,12 @@ lanes (worst SS and FF)    169.6 / 125.3 ps    169.6 / 125.3 ps
 chain 7                    94 flops            95 flops, inverted
 =========================  ==================  ==================
 
-``--release`` and ``make views`` ran after it in the same clone (see the
-run table). The run is not a clean checkout with an empty build folder end
+After it, in the same clone: ``signoff run signoff/vdcm_decoder.toml
+--release`` gave ``SIGNOFF PASS vdcm_decoder: 30 passed; not applicable:
+lock, antenna, rebuilt, levels``; ``make views`` built and read back 19
+views; the power check alone in ``func`` gave 80.071 mW. ``signoff lock``
+in the project's checkout gave LOCK PASS. ``.ci/run`` in a fresh clone of
+6995e2d with an empty HOME passed in 521 s, beside r34. The run is not a clean checkout with an empty build folder end
 to end at one commit: the base in its build folder was built by r33 at
 9a4934a, whose flow/base.mk is the same as the release commit's, and the
 ECO's stages ran at 6995e2d, 360dc34 and 1d2a1ff in turn, each make redoing

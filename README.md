@@ -41,8 +41,9 @@ loads nothing and sets FLAGS bit 1. `make signoff` builds release 1.2's
 layout from its release commit in build/base (`make base`), copies the
 changed logic from the new synthesis into it and routes only the changed
 nets, and the sign-off's frozen check passed with no cell moved and 79 nets
-rerouted, the change list's nets. Run r34 was not built from an empty build
-folder at one commit: its base came from run r33 in the same clone.
+rerouted, the change list's nets, and `--release` and `make views` passed
+too. Run r34 was not built from an empty build folder at one commit: its
+base came from run r33 in the same clone.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
