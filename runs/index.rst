@@ -500,7 +500,24 @@ empty HOME on the project's machine.
      - ``.ci/run`` with global placement neither timing nor routability
        driven (``PLACE_GP_DRIVEN=0``). Placement, the early run and the
        floorplan check took 235 s in place of 510 s, and every check passed.
+   * - ba2ee6d
+     - landing CI
+     - 342 s
+     - with ``PLACE_GP_DRIVEN=0``, release 1.1's records
+   * - 48215c1
+     - landing CI
+     - 415 s
+     - release 1.2's records
+   * - 6995e2d
+     - local clone
+     - 521 s
+     - ``.ci/run`` with an empty HOME, beside other runs, on release 1.3's RTL
+   * - d8f316a
+     - landing CI
+     - 313 s
+     - release 1.3's records
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's
-own placement keeps them. The landing CI has not yet timed 1a78574.
+own placement keeps them. The landing CI did not time 1a78574 itself, only
+later commits with the same CI work.

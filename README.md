@@ -77,7 +77,7 @@ full figures.
 | Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% |
 | Scan shift and reset simulations (check) | pass | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 663 s for `.ci/run` in a local fresh clone at 150d2f8 beside other runs, not yet timed by the landing CI | 521 s for `.ci/run` in a local fresh clone at 6995e2d beside other runs, not yet timed by the landing CI |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
