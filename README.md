@@ -19,12 +19,11 @@ along the north edge and the balance FIFO macros along the south edge.*
 ## Status
 
 | Release | clk_core | Layout | Release commit | Status |
-|---|---|---|---|---|---|
+|---|---|---|---|---|
 | 1.0 | 850 MHz (`func`) | run [r22](runs/r22_clean_checkout.rst) | eed0b28 | signed off |
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r34](runs/r34_functional_eco.rst), an ECO on release 1.2's layout | 1d2a1ff | signed off |
-| 1.3 | as release 1.2, UPDATE with out-of-range values refused (FLAGS bit 1) | run [r34](runs/r34_functional_eco.rst), an ECO on release 1.2's layout | not yet | not signed off: five corner spacing violations in the first attempt, repair run under way |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
