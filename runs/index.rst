@@ -342,6 +342,15 @@ Table
      - 0
      - 0 (sign-off and router)
      - 84.02 mW in func_1g, 80.07 mW in func; 69,956 placed cells; nets_rerouted 79, cells_moved 0
+   * - r35
+     - 2455fb0
+     - release 1.3 rebuilt end to end in a fresh clone with an empty build folder: release 1.2's commit extracted and built as the base (2 h 29 min), the ECO with r34's change list and r34's two route attempts; SIGNOFF PASS (29 checks, 30 with --release), every project check passes, 19 views; every recorded figure r34's (runs/r35_release_1_3_one_commit.rst)
+     - +67.5
+     - 0.0
+     - +12.0
+     - 0
+     - 0 (sign-off and router)
+     - 84.02 mW in func_1g, 80.07 mW in func; 69,956 placed cells; nets_rerouted 79, cells_moved 0
 
 Releases
 --------
@@ -389,6 +398,17 @@ the macro samples, and draws 84.02 mW in ``func_1g`` and 80.07 mW in
 earliest clk_core drivers by threshold swaps, so that the routed skew
 (70.1 ps) is met without the post-route skew stage. r32 is release 1.2's
 layout, and the release commit is 9868b8a.
+
+Release 1.3 changes one rule of the configuration ring as an ECO on release
+1.2's routed layout: an UPDATE with values outside the supported ranges
+loads nothing and sets FLAGS bit 1. r33 built the base from release 1.2's
+commit and matched r32 stage by stage. r34 copied the changed cones of the
+new synthesis into it and routed only the changed nets; its first attempt
+left five corner spacing violations against held wiring, and its second,
+with the router's rule check and blockages, was clean. r35 built the base,
+the ECO and the sign-off end to end at 2455fb0 in a fresh clone with an
+empty build folder, with r34's figures. Release 1.3's release commit is
+2455fb0, and its layout is r35's.
 
 Release figures
 ---------------

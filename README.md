@@ -11,9 +11,9 @@ decoder is not claimed to conform to VDC-M. The
 [vdcm_decoder specification](doc/specification.rst) defines every code and
 rule that it decodes.
 
-<img src="runs/r34_route.png" width="450" alt="Routed layout of run r34">
+<img src="runs/r35_route.png" width="450" alt="Routed layout of run r35">
 
-*Run r34, release 1.3's routed layout on M3 to M7, with the line buffer macros
+*Run r35, release 1.3's routed layout on M3 to M7, with the line buffer macros
 along the north edge and the balance FIFO macros along the south edge.*
 
 ## Status
@@ -23,15 +23,15 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.0 | 850 MHz (`func`) | run [r22](runs/r22_clean_checkout.rst) | eed0b28 | signed off |
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
-| 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r34](runs/r34_functional_eco.rst), an ECO on release 1.2's layout | 1d2a1ff | signed off |
+| 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
 FIFO macros' write and read clocks with the enables that the macros sample,
 and draws 84.02 mW in `func_1g` and 80.07 mW in `func` on the workload,
 against targets of 94.0 and 87.5 mW, 10% under release 1.1. Runs r22, r31
-(release 1.1 again) and r32 were built end to end at their release commits
-in fresh clones, where the sign-off cannot judge the lock, so the lock was
+(release 1.1 again), r32 and r35 were built end to end at their release
+commits in fresh clones, where the sign-off cannot judge the lock, so the lock was
 run in the project's checkout, where it passed.
 
 Release 1.3 is a functional ECO on release 1.2's routed layout: an UPDATE
@@ -41,8 +41,10 @@ layout from its release commit in build/base (`make base`), copies the
 changed logic from the new synthesis into it and routes only the changed
 nets, and the sign-off's frozen check passed with no cell moved and 79 nets
 rerouted, the change list's nets, and `--release` and `make views` passed
-too. Run r34 was not built from an empty build folder at one commit: its
-base came from run r33 in the same clone.
+too. Run r34 made the ECO across several commits on run r33's base; run r35
+built the base, the ECO and the sign-off again at the release commit in a
+fresh clone with an empty build folder, in about 3 h 20 min, and gave r34's
+change list and every one of its sign-off figures.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
@@ -55,7 +57,7 @@ hold figures are the worst of SS and FF. Macro paths, power and IR drop rest
 on typical-only SRAM views and are estimates. [Runs](runs/index.rst) gives the
 full figures.
 
-| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r34) |
+| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) |
 |---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included |
 | clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` |
