@@ -317,7 +317,7 @@ The plan of release 1.3, an ECO on release 1.2's layout in which an UPDATE
 with a shadow out of range loads nothing and sets REFUSED, was reviewed in
 the same way against run r32's layout, the ring unit, the ECO and route
 scripts, the make stages and the sign-off configuration. Each finding below
-was shown with a failing case, and the plan was changed for each. Runs r33 and r34 cover the rows.
+was shown with a failing case, and the plan was changed for each. Runs r33, r34 and r35 cover the rows.
 
 .. list-table::
    :header-rows: 1
@@ -357,7 +357,7 @@ was shown with a failing case, and the plan was changed for each. Runs r33 and r
        base's final database.
      - comparison of the base with r32, stage by stage, in the run record,
        ``make signoff`` at the release commit in a clean checkout
-     - r33: the base equal to r32 stage by stage; r34 built on it in the same clone, not from an empty folder at one commit
+     - r33: the base equal to r32 stage by stage; r34 built on it in the same clone; r35: ``make signoff`` at the release commit 2455fb0 in a fresh clone with an empty build folder, end to end, SIGNOFF PASS with r34's change list and figures
    * - DR-22
      - The plan's own layout comparison repeated the sign-off's frozen check
        (cells added, removed, resized and moved, nets rerouted). With

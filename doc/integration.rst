@@ -37,12 +37,13 @@ The block is signed off. The sign-off of r22 gave **SIGNOFF PASS** in
 **SIGNOFF PASS** again in the release run. `Sign-off status`_ gives the
 figures.
 
-The current release is 1.3, run r34, a functional ECO on release 1.2's
-layout (run r32, release commit 9868b8a) that refuses an UPDATE with a value
-outside the supported ranges. `Release 1.3`_ gives the change, and `Power`_
+The current release is 1.3, run r35 at release commit 2455fb0 (first
+built as run r34, with the same change list and figures), a functional ECO
+on release 1.2's layout (run r32, release commit 9868b8a) that refuses an
+UPDATE with a value outside the supported ranges. `Release 1.3`_ gives the change, and `Power`_
 gives release 1.2's power and the clocking of the macros. The other sections
 still give the figures of r20 or of release 1.1 (r30) where they say so, and
-the run records give r32's and r34's.
+the run records give r32's, r34's and r35's.
 
 
 Outline and pins
