@@ -337,7 +337,10 @@ macros, at each corner. That mean is the reference from which the port
 budgets count. Both include the BUFx4_ASAP7_75t_L that the constraints put
 at each clock pin.
 
-The figures are in ps, from the routed layout with extracted parasitics.
+The figures are in ps, from release 1.3's routed layout with extracted
+parasitics (run r35; the earliest and latest arrivals from the project's
+clock tree check, the means from the sign-off's report). Release 1.3 moved
+no clock wire outside clk_ring, whose tree gained the new flop.
 
 .. list-table:: Clock latency in ps
    :header-rows: 1
@@ -352,47 +355,47 @@ The figures are in ps, from the routed layout with extracted parasitics.
      - Mean at FF
      - Run
    * - clk_core
-     - 16,710
-     - 276.0 to 345.6
-     - 69.5
-     - 280.4
-     - 231.2
-     - 206.4
-     - r20
+     - 16,702
+     - 252.9 to 323.0
+     - 70.1
+     - 254.0
+     - 207.2
+     - 184.1
+     - r35
    * - clk_link
      - 1,066
-     - 102.1 to 128.2
-     - 26.1
-     - 108.1
-     - 82.1
-     - 68.3
-     - r20
+     - 115.4 to 133.8
+     - 18.5
+     - 112.7
+     - 85.7
+     - 71.8
+     - r35
    * - clk_px
      - 147
-     - 131.0 to 167.9
-     - 36.9
-     - 146.4
-     - 119.3
-     - 106.0
-     - r20
+     - 105.3 to 144.9
+     - 39.6
+     - 126.3
+     - 101.2
+     - 88.6
+     - r35
    * - clk_ring
-     - 96
-     - 75.9 to 84.3
-     - 8.4
-     - 73.9
-     - 56.6
-     - 47.2
-     - r20
+     - 97
+     - 76.2 to 81.4
+     - 5.3
+     - 72.2
+     - 55.2
+     - 46.1
+     - r35
 
 The specification's targets at SS are 350 ps of insertion delay on clk_core
-and clk_px and 80 ps of skew in every domain, and r20 meets both in every
-domain. No gated branch has more than 10.7 ps of skew. The clock pins must
-also see at most 60 ps of slew at TT, and the worst of the 17,999 flop
-clock pins sees 55.0 ps in r20.
+and clk_px and 80 ps of skew in every domain, and r35 meets both in every
+domain. No gated branch has more than 4.8 ps of skew (1,965 branches). The
+clock pins must also see at most 60 ps of slew at TT, and the worst clock
+pin sees 54.1 ps in r35 (the sign-off's clock check).
 
-The forwarded clocks reach their pins 293.8 to 300.8 ps after the falling
-clk_px edge at the clk_px pin at SS, and 192.8 to 199.3 ps after it at FF
-(lane margin check, run r20). These figures include the matched delay that
+The forwarded clocks reach their pins 277.4 to 279.7 ps after the falling
+clk_px edge at the clk_px pin at SS, and 177.8 to 181.1 ps after it at FF
+(lane margin check, run r35). These figures include the matched delay that
 each tx_clk passes after its inverter, which centres the lane window.
 
 
