@@ -536,6 +536,10 @@ empty HOME on the project's machine.
      - landing CI
      - 313 s
      - release 1.3's records
+   * - aa527a3
+     - local clone
+     - 409 s
+     - ``.ci/run`` with an empty HOME, alone on the machine, after r35
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's
