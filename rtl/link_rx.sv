@@ -3,6 +3,7 @@
 module link_rx (
   input  logic        clk_link,
   input  logic        link_reset_n,
+  input  logic        link_reset_early_n,
   input  logic [63:0] link_data,
   input  logic        link_valid,
   input  logic        link_start,
@@ -61,15 +62,23 @@ module link_rx (
     );
   end
 
-  // Advance the write pointer and keep room for the next word
+  // Advance the write pointer
   always_ff @(posedge clk_link) begin
     if (!link_reset_n) begin
       write_count <= '0;
       write_gray <= '0;
-      link_ready <= 1'b0;
     end else begin
       write_count <= write_count_next;
       write_gray <= write_gray_next;
+    end
+  end
+
+  // Keep room for the next word. The early reset clears link_ready one edge before the domain
+  // enters reset, so that no word transfers at that edge, and both must be released to set it.
+  always_ff @(posedge clk_link) begin
+    if (!link_reset_n || !link_reset_early_n) begin
+      link_ready <= 1'b0;
+    end else begin
       link_ready <= write_gray_next != {~read_gray_link[4:3], read_gray_link[2:0]};
     end
   end

@@ -6,13 +6,15 @@ module reset_sync #(
   input  logic clk,
   input  logic rst_n_in,
   input  logic test_mode,
-  output logic rst_n_out
+  output logic rst_n_out,
+  output logic rst_n_early
 );
 
   logic first_stage;
   logic second_stage;
   logic retimed;
   logic delayed;
+  logic ahead;
 
   // Assert at once, release on the second edge
   always_ff @(posedge clk or negedge rst_n_in) begin
@@ -32,9 +34,11 @@ module reset_sync #(
     .q(retimed)
   );
 
-  // Delay both edges
+  // Delay both edges, and give each edge one clock ahead as well. Without a delay, the early
+  // output asserts at once.
   if (DELAY == 0) begin : direct
     assign delayed = retimed;
+    assign ahead = second_stage;
   end else begin : delay
     logic [DELAY-1:0] stages;
 
@@ -46,9 +50,15 @@ module reset_sync #(
     end
 
     assign delayed = stages[DELAY-1];
+    if (DELAY == 1) begin : first
+      assign ahead = retimed;
+    end else begin : later
+      assign ahead = stages[DELAY-2];
+    end
   end
 
   // Bypass in test mode
   assign rst_n_out = test_mode ? rst_n_in : delayed;
+  assign rst_n_early = test_mode ? rst_n_in : ahead;
 
 endmodule

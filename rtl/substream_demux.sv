@@ -33,6 +33,7 @@ module substream_demux #(
   // First pass: 3584 bits for every substream
   localparam logic [5:0] FIRST_PASS = 6'd56;
   localparam logic [7:0] LAST_COLUMN = 8'd239;
+  localparam int PASS_DEPTH = 228;
 
   logic [3:0]      bits_present;
   logic [3:0][7:0] block_count;
@@ -146,10 +147,12 @@ module substream_demux #(
   end
 
   // Queue the passes that wait for their words
-  // Eight passes cover the blocks parsed while the other slice's packet is on the link.
+  // Each queued pass waits for at least one word, and a slice has at most 57 words a substream asked
+  // for and not yet consumed, so 228 passes never stop a slice that holds the bits of its next block
+  // (specification, Balance FIFO depth and read ports).
   register_fifo #(
     .WIDTH(10),
-    .DEPTH(8)
+    .DEPTH(PASS_DEPTH)
   ) passes (
     .clk(clk),
     .rst_n(rst_n),

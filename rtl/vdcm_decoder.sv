@@ -34,6 +34,7 @@ module vdcm_decoder #(
   logic         datapath_rst_n;
   logic         core_reset_n;
   logic         link_reset_n;
+  logic         link_reset_early_n;
   logic         px_reset_n;
   logic         ring_reset_n;
 
@@ -66,14 +67,16 @@ module vdcm_decoder #(
   // Combine the data-path reset pins
   assign datapath_rst_n = rst_core_n && rst_link_n && rst_px_n;
 
-  // Synchronize each domain's reset
+  // Synchronize each domain's reset. Only the link domain uses the early reset.
+  /* verilator lint_off PINCONNECTEMPTY */
   reset_sync #(
     .DELAY(0)
   ) px_reset (
     .clk(clk_px),
     .rst_n_in(datapath_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(px_reset_n)
+    .rst_n_out(px_reset_n),
+    .rst_n_early()
   );
 
   reset_sync #(
@@ -82,7 +85,8 @@ module vdcm_decoder #(
     .clk(clk_core),
     .rst_n_in(datapath_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(core_reset_n)
+    .rst_n_out(core_reset_n),
+    .rst_n_early()
   );
 
   reset_sync #(
@@ -91,7 +95,8 @@ module vdcm_decoder #(
     .clk(clk_link),
     .rst_n_in(datapath_rst_n),
     .test_mode(test_mode),
-    .rst_n_out(link_reset_n)
+    .rst_n_out(link_reset_n),
+    .rst_n_early(link_reset_early_n)
   );
 
   reset_sync #(
@@ -100,13 +105,16 @@ module vdcm_decoder #(
     .clk(clk_ring),
     .rst_n_in(rst_ring_n),
     .test_mode(test_mode),
-    .rst_n_out(ring_reset_n)
+    .rst_n_out(ring_reset_n),
+    .rst_n_early()
   );
+  /* verilator lint_on PINCONNECTEMPTY */
 
   // Link port and router
   link_rx link (
     .clk_link(clk_link),
     .link_reset_n(link_reset_n),
+    .link_reset_early_n(link_reset_early_n),
     .link_data(link_data),
     .link_valid(link_valid),
     .link_start(link_start),
