@@ -167,11 +167,13 @@ link_data and link_start, in any cycle, and only the values at a transfer
 count.
 
 link_ready comes from a register and does not depend on link_valid. It is 1
-whenever the link FIFO has room for a word at the next edge. It falls only
-after a transfer that fills the FIFO's last slot, or when the link domain
-enters reset. The link side sees the core's read pointer through a
-synchronizer, so link_ready can stay 0 for up to three clk_link cycles after
-the core has freed a slot.
+only while the link FIFO has room for a word at the next edge. It falls only
+after a transfer that fills the FIFO's last slot, or after a data-path reset
+is requested, and it is 0 while the link domain is in reset. The link FIFO
+holds 16 words and the router one more at its head, so the link takes up to
+17 words while the core takes none. The link side sees the core's read
+pointer through a synchronizer, so link_ready can stay 0 for up to three
+clk_link cycles after the core has freed a slot.
 
 Stream and router
 -----------------
@@ -357,7 +359,9 @@ as it is, and reading FLAGS does not change it. Its new value is seen by a
 read whose flit 1 arrives after flit 1 of the UPDATE.
 
 You can write a shadow again and send another UPDATE after a refusal. The
-shadows themselves accept any value, and read back what was written.
+shadows accept any value of their bits and read back what was written to
+them. The range check judges those bits, so 0x0801 written to PICTURE_ROWS
+reads back 1 and is accepted.
 
 PICTURES counts the pictures whose last pixel has been written into the lane
 FIFO, and it wraps from 65,535 to 0. The ring's copy follows the core's count
@@ -387,9 +391,9 @@ picture start.
      - the last one's values apply
    * - UPDATE close to a picture start
      - the values apply to a picture if flit 1 of the UPDATE is sampled at
-       least two clk_ring cycles before that picture's start word transfers
-       on the link, and never to a picture whose first pixel has appeared on
-       the lanes. In between, either outcome is correct.
+       least 20 ns (two clk_ring periods) before that picture's start word
+       transfers on the link, and never to a picture whose first pixel has
+       appeared on the lanes. In between, either outcome is correct.
    * - the core's copy reaches pending in the clk_core cycle of a picture
        start
      - the picture starts with the old pending values, and the copy applies
@@ -517,8 +521,12 @@ request is asserted while any of rst_core_n, rst_link_n and rst_px_n is low,
 and it ends when the last of them rises. For the ring the request is
 rst_ring_n alone. Edge 1 is the first rising edge after the change, and a
 domain is in reset from the edge at which its synchronous-reset flops take
-their reset values. The figures in parentheses apply when a synchronizer stage
-resolves one cycle late, as it can in silicon and in the metastability run.
+their reset values, apart from link_ready, which is given under
+`Data-path reset`_. The edges of each change are counted on their own. After
+a release and a new assertion, a domain is out of reset from the release's
+edge until the assertion's, and stays in reset if the assertion's edge is not
+later. The figures in parentheses apply when a synchronizer stage resolves
+one cycle late, as it can in silicon and in the metastability run.
 
 ====== ======== ================== =====================
 Domain Clock    In reset from edge Out of reset from edge
@@ -530,11 +538,12 @@ ring   clk_ring 3 (4)              5 (6)
 ====== ======== ================== =====================
 
 Each reset pin must be held low for at least 40 ns, and every clock must run
-while any reset is asserted and for 60 ns after it ends. The specification,
-section *Resets*, describes the synchronizers that give these edges, and its
-section *Reset ordering and the minimum pulse* derives the order of the
-domains and the 40 ns pulse from them. In mode
-``shift`` (test_mode 1) the reset pins bypass the synchronizers, and the edge
+while any reset is asserted and for 60 ns after it ends. At other times
+clk_link and clk_px may stop and restart, and nothing is lost. The
+specification, section *Resets*, describes the synchronizers that give these
+edges, and its section *Reset ordering and the minimum pulse* derives the
+order of the domains and the 40 ns pulse from them. In mode ``shift``
+(test_mode 1) the reset pins bypass the synchronizers, and the edge
 counts do not apply.
 
 Data-path reset
@@ -557,10 +566,11 @@ arrives. The ring's registers and its snapshot are kept.
      - During the reset
      - After the release
    * - link_ready
-     - 0 from link edge 5 (6)
+     - 0 from link edge 4 (5), and it can fall earlier, once the reset is
+       requested
      - 1 from link edge 7 (8), while the FIFO has room
    * - link_data, link_valid, link_start
-     - every word in the link FIFO or transferred up to link edge 5 (6) is
+     - every word in the link FIFO or transferred up to link edge 4 (5) is
        lost
      - the first word can transfer at link edge 8 (9), and the router
        discards words until a start word
@@ -613,7 +623,9 @@ own reset is released by them and keeps the register reset values.
      - forwarding resumes with the flit sampled at ring edge 5 (6). Send the
        first flit at edge 6 or later, and it is taken as flit 0.
    * - ring_out
-     - shows ring_in one cycle later, as always
+     - shows ring_in one cycle later, as always, so a flit sampled at edge
+       3 (4) that is flit 1 of a read for this node still carries the
+       register's value from before that edge
      - as before the reset
    * - PICTURE_ROWS, BITS_PER_BLOCK
      - not accessible

@@ -150,13 +150,14 @@ Reconstruction width
 The parameter ``RECON_WIDTH`` sets how many pixels the reconstruction unit
 produces per cycle. It is 2 by default, and 2 and 4 are supported. The block
 interval, the number of core cycles that a slice spends on one block, is
-16 / ``RECON_WIDTH`` + 4 cycles.
+16 / ``RECON_WIDTH`` + 1 cycles, but at least the 8 cycles of a component
+entry's four parse steps: 9 cycles at width 2 and 8 at width 4.
 
 ================ ============== ======================= ===========================
 RECON_WIDTH      Block interval Parse steps per block   Pixels per second, both
                                                         slices
 ================ ============== ======================= ===========================
-2                12 cycles      6                       2,267 M
+2                9 cycles       4                       3,022 M
 4                8 cycles       4                       3,400 M
 ================ ============== ======================= ===========================
 
@@ -367,10 +368,10 @@ threshold is 3,584 bits for each of the four substreams (TH[0] to TH[3]).
 The k-th request of substream s is answered with that substream's k-th word.
 A substream's bits are padded with zero bits at the end to a whole word, and
 every word that is asked for beyond that is a zero word. The slice's word
-stream is the sequence of answers in request order. The first pass asks for 8
-header words and 56 words of each component, 176 words in all. A slice needs
-no word after the requests of the pass that follows block N-2 are answered,
-and it is then *parse done*. The encoder builds the word stream with the same
+stream is the sequence of answers in request order. The first pass asks for
+56 words of each substream, 224 words in all. A slice needs no word after the
+requests of the pass that follows block N-2 are answered, and it is then
+*parse done*. The encoder builds the word stream with the same
 model, so the decoder never tells words apart by their content.
 
 Each slice has two balance FIFO macros (fakeregfile_128x64), each with one
@@ -412,10 +413,10 @@ A parse step takes two cycles. The first decodes the code length from the
 funnel window, and the second adds it to the bit pointer and shifts the
 funnel. A header entry is one parse step, because the mode code fixes its
 whole length (1, 18 or 3 bits). A component entry is four steps, one per
-group. A substream has at most interval / 2 steps per block, which is 6 at
-width 2 and exactly 4 at width 4, so every substream, the header included,
-keeps up at both widths. The longest group is 60 bits, so a funnel window of
-two mux words always holds a whole group.
+group. A substream has at most interval / 2 steps per block, rounded down,
+which is 4 at both widths, so every substream, the header included, keeps up
+at both widths. The longest group is 60 bits, so a funnel window of two mux
+words always holds a whole group.
 
 The header substream is parsed one block interval ahead of the component
 substreams, so a block's mode and QP are known before its residuals are
@@ -426,11 +427,13 @@ the header to the reconstruction unit.
 Residuals are dequantized and inverse transformed ahead of use, outside the
 prediction loop. The loop holds only the prediction from the neighbour window,
 the residual add, the clamp and the write back into the window that the next
-block's prediction reads. At width 2 a block's 16 pixels take 8 cycles, and the
-other 4 cycles of the interval cover the loop's pipeline latency, so no stage
-can be added to this loop. The buffers between parsing and reconstruction hold
-at least two blocks, and the latency from the grant of a block's line-above
-window to the write of its words is a few intervals at most.
+block's prediction reads. At width 2 a block's 16 pixels take 8 cycles, and
+the next block starts after one idle cycle, so its first prediction comes two
+cycles after the previous block's last. Those two cycles cover the loop's
+pipeline latency, so no stage can be added to this loop. The buffers between
+parsing and reconstruction hold at least two blocks, and the latency from the
+grant of a block's line-above window to the write of its words is a few
+intervals at most.
 
 Two rules keep the slices from waiting on each other longer than the link
 order requires. A substream decoder parses a code as soon as the words that
@@ -712,6 +715,13 @@ reset pins need follows from them, as derived under `Reset ordering and the
 minimum pulse`_. The interface document, section *Resets*, gives the edges at
 which each domain enters and leaves reset and what every port shows.
 
+The link domain's reset_sync also gives an early output, the same chain one
+flop shorter, and link_ready is cleared while either that output or the
+domain's reset is low. link_ready is therefore 0 from one clk_link edge
+before the link domain enters reset, so no word transfers at the edge at
+which the write pointer returns to zero. It is set again only once both are
+released, at the edge at which the domain leaves reset.
+
 
 Implementation
 ==============
@@ -906,16 +916,18 @@ Sizes and margins
 Block interval and throughput
 -----------------------------
 
-At width 2 each slice decoder finishes an 8 x 2 block every 12 cycles of
-850 MHz, which is 1,133 Mpixel/s per slice and 2,267 Mpixel/s for both. The
+At width 2 each slice decoder finishes an 8 x 2 block every 9 cycles of
+850 MHz, which is 1,511 Mpixel/s per slice and 3,022 Mpixel/s for both. The
 four lanes carry 4 x 550 = 2,200 Mpixel/s, and the panel needs 2,090 Mpixel/s
 with blanking. The lanes are therefore the narrowest point, with 5% margin
-over the panel, and the decoders have 8%. At width 4 the decoders reach
-3,400 Mpixel/s and the lanes still limit the output to 2,200 Mpixel/s.
+over the panel, and the decoders have 37% over the lanes. At width 4 the
+decoders reach 3,400 Mpixel/s, 55% over the lanes, and the lanes still limit
+the output to 2,200 Mpixel/s.
 
-The margin is small because each slice has single line buffers. Block row
-r+1 can write B only behind the raster reader of row r, so every stall of the
-decoders reaches the lanes. The workload run decodes at 8 bits a pixel with
+Each slice has single line buffers. Block row r+1 can write B only behind
+the raster reader of row r, so a slice's decoders can run at most one block
+row ahead of its raster reader, and a stall that uses up this lead reaches
+the lanes. The workload run decodes at 8 bits a pixel with
 40% of the bits in Y, measures the pixel rate at the lanes over at least two
 full-width block rows after the first, and prints ``FIGURE gpixels_per_s``,
 which must reach 2.09.
@@ -955,10 +967,10 @@ reads them back and the RGB conversion happens only at the lanes.
 
 In each block interval, A takes one write and up to two raster reads, and B
 takes one window read, one write and up to two raster reads. That is at most 4
-of 12 cycles at width 2 and 4 of 8 at width 4, and one more at the first block
+of 9 cycles at width 2 and 4 of 8 at width 4, and one more at the first block
 of a row, where the window reads two words. Each slice's raster reader must
-supply 2 lanes x 550 Mpixel/s / 8 pixels = 137.5 M words/s, which is 1.94
-reads in each 12-cycle interval and 1.29 in each 8-cycle interval, within the
+supply 2 lanes x 550 Mpixel/s / 8 pixels = 137.5 M words/s, which is 1.46
+reads in each 9-cycle interval and 1.29 in each 8-cycle interval, within the
 two allowed.
 
 Balance FIFO depth and read ports
@@ -1142,7 +1154,8 @@ DELAY flops the core would enter reset after 2.35 ns and the link after 6.67
 ns, and both readers could see a jump while running. The margins also cover
 the skew of the raw request between the three reset_sync instances. The
 opposite direction needs no order. A writer that sees its reader's pointer
-jump may write a few more words, but they are discarded with the picture.
+jump may take the FIFO for full, or write a few more words, which are
+discarded with the picture.
 
 The last pointer to reach zero is the link FIFO's write pointer, by 20.0 ns,
 and its copy in the core settles two core periods later, by 22.4 ns. The
