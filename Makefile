@@ -46,9 +46,10 @@ synth: $(BUILD_DIR)/synth.v
 # before the sign-off command runs, or the check rebuilds them and never sees the damage (run r28).
 SIGNOFF_INPUTS ?= $(BUILD_DIR)/6_final.gds $(PHYSICAL_VIEWS)
 EARLY_INPUT ?= $(BUILD_DIR)/synth.v
+# Release 1.3's functional ECO on release 1.2's layout (flow/base.mk, flow/functional_eco.mk and the
+# eco_netlist, eco_route_held, eco_lay_wires, eco_patch and eco_endpoint_timing scripts) is not part of
+# this build. It runs at release 1.3's commit 2455fb0.
 include flow/stages.mk
-include flow/base.mk
-include flow/functional_eco.mk
 include flow/backend.mk
 include flow/eco.mk
 
@@ -100,9 +101,9 @@ include flow/views.mk
 # Sign-off
 # The sign-off command judges the final database, then the project's own checks run on the same layout:
 # clock trees, lanes, SLVT share, routed layers, floorplan and scan, the scan shift simulation and the
-# four-state reset simulation, the drop-in check against release 1.0, and the timing at the functional ECO's
-# endpoints. Each runs even when an earlier one fails, and any failure fails the target.
-SIGNOFF_CHECKS ?= checks check-floorplan scan_shift xcheck check-dropin eco-timing
+# four-state reset simulation and the drop-in check against release 1.0. Each runs even when an earlier one
+# fails, and any failure fails the target.
+SIGNOFF_CHECKS ?= checks check-floorplan scan_shift xcheck check-dropin
 # SIGNOFF_ARGS passes options to the command, for example --record or --release.
 SIGNOFF_ARGS ?=
 # Only the verdict SIGNOFF PASS passes the target: SIGNOFF OPEN ends with status 0 too.

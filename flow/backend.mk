@@ -76,8 +76,7 @@ $(BUILD_DIR)/5_6_hold_vt.odb: $(BUILD_DIR)/hold_vt.stamp
 	$(call openroad_stage,flow/hold_vt.tcl,$(BUILD_DIR)/hold_vt.log,3600)
 	@cat $(BUILD_DIR)/5_6_hold_vt_swaps.txt
 
-# The routed database to finish: the functional ECO's since release 1.3, the hold threshold stage's
-# when FINISH_DB names it
+# The routed database to finish, the hold threshold stage's unless FINISH_DB names another
 FINISH_DB ?= $(BUILD_DIR)/5_6_hold_vt.odb
 export FINISH_DB
 $(BUILD_DIR)/finish.stamp: $(FINISH_DB) FORCE

@@ -1,5 +1,7 @@
 # Base layout of the functional ECO
 
+# The Makefile includes this file only at release 1.3's commit 2455fb0, where `make signoff` runs it.
+
 # Release 1.3 is an ECO on release 1.2's routed layout, so the base is built from release 1.2's commit, with
 # that commit's RTL, constraints and flow, in a tree of its own. Its stages are redone only when that
 # content changes, which a fixed commit never does. Run r31 showed a release commit building its layout

@@ -1,5 +1,7 @@
 # Functional ECO of release 1.3 on release 1.2's routed layout
 
+# The Makefile includes this file only at release 1.3's commit 2455fb0, where `make signoff` runs it.
+
 # The new function comes from the RTL: the new synthesis is compared with the base's, and the cones that
 # end at these pins are copied into the base's routed database. They are the pins whose logic the RTL
 # change rewrites: the snapshot valid bit, the update toggle (update_sync's input register), the ring's

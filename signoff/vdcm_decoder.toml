@@ -280,32 +280,6 @@ workload = "$power_workload"
 figure = "power_mw"
 max = 94.0
 
-# Functional ECO of release 1.3
-# The layout is release 1.2's (make base, from its release commit) with the ECO's change list applied
-# (runs/r34_functional_eco.rst). The logic cells that the ECO removed are listed, and so is the new
-# register, which joins the ring clock's tree as a sink. The check leaves fill and decap cells out, so
-# those under the new cells are not listed.
-[frozen]
-start = "build/base/tree/build/vdcm_decoder/6_final.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-  # the new register
-  "ring.refused_reg",
-  # logic of the old cones left without loads
-  "_102524_", "_102891_", "_059110_", "_102890_", "_059109_", "_102889_",
-  "_059108_", "_057917_", "_057911_",
-]
-reason = "release 1.3 is a functional ECO: the cells that it removed are the old cones' logic that lost its loads, and its one new register joins the ring clock's tree"
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# The nets of the ECO's change list (runs/r34_functional_eco.rst)
-[[goal]]
-figure = "nets_rerouted"
-max = 79
-
 # deliberate faults for the project's own checks
 [[fault]]
 patch = "tests/faults/reconvergent_snapshot.patch"
