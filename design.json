@@ -84,6 +84,7 @@
       "+test=stalls +seed=3",
       "+test=mixed",
       "+test=fallback",
+      "+test=row_end",
       "+test=lane_full +px_period_ns=3.636",
       "+test=ring",
       "+test=reset_core",

@@ -203,6 +203,8 @@ def interleave(streams):
 
 
 def generate_picture(rng, rows, bits_per_block, profile):
-    syntax = [generate_slice(rng, rows, bits_per_block, profile) for _ in range(SLICES)]
+    # Take one profile for both slices, or a tuple with one for each
+    profiles = profile if isinstance(profile, tuple) else (profile,) * SLICES
+    syntax = [generate_slice(rng, rows, bits_per_block, profiles[k]) for k in range(SLICES)]
     link = interleave([slice_words(blocks) for blocks in syntax])
     return link, syntax
