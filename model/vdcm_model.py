@@ -43,7 +43,7 @@ def saturate(value, low, high):
 
 
 def step_budget(recon_width):
-    return (16 // recon_width + 4) // 2
+    return max(16 // recon_width + 1, 8) // 2
 
 
 def group_bits(width):
