@@ -117,13 +117,13 @@ signoff: $(SIGNOFF_INPUTS)
 	else echo "signoff: FAILED, see above"; fi; exit $$status
 
 # Continuous integration
-# The sign-off checks that need no layout, the flow through placement (without the SLVT rule and with global
-# placement neither timing nor routability driven, CI_PLACE) with its own checks, and the metastability run go
-# side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run,
+# The sign-off checks that need no layout (CI_CHECKS), the flow through placement (without the SLVT rule and with
+# global placement neither timing nor routability driven, CI_PLACE) with its own checks, and the metastability run
+# at both grades go side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run,
 # which the mutant proofs follow on one core.
 # Placement at eight threads gave the slack and cell count of four in half the time (runs r08). The thread
 # count is part of each stage's inputs, so the floorplan check runs at the same count, or it would place again.
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 CI_THREADS ?= 8
 # CI's placement leaves out the SLVT rule and the timing- and routability-driven modes of global
 # placement, which the floorplan and scan check does not read (flow/place.tcl)

@@ -120,10 +120,11 @@ only, and the ASAP7 platform of OpenROAD-flow-scripts in
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls after it installs make,
-patch, Python 3 and coreutils where they are missing. It runs the sign-off
-checks that need no layout, the flow through placement with its early
-sign-off and floorplan check, and the metastability run and mutant proofs,
-side by side.
+patch, Python 3 and coreutils where they are missing. It runs three jobs side
+by side: the sign-off checks that need no layout (lock, design, bench, mutants
+and coverage), the flow through placement with its early sign-off and
+floorplan check, and the metastability run at both grades (clk_core at
+1.176 ns and 1.0 ns) followed by the mutant proofs.
 
 `make signoff` builds the base (`make base`, release 1.2's layout from its
 release commit, about 2.5 hours), synthesizes rtl/, runs the functional ECO
