@@ -659,19 +659,44 @@ Every crossing has exactly one synchronized control, a Gray pointer or a
 single bit, so no two separately synchronized signals reconverge. Only
 sync_2ff and reset_sync contain synchronizing flops.
 
-The metastability run (``make meta``) compiles a testbench model of sync_2ff
-in its place, following *A Pragmatic Approach to Metastability-Aware
-Simulation* (section *Single-Cycle Delay and Bleed-Through*). Each bit that
-changed within a window before a destination edge is captured one destination
-cycle late at random, independently for each bit. The window is shorter than
-the launching clock's period, so at most one bit of a Gray pointer is ever
-late, as in silicon. The top-level testbench must pass with this model.
-``make meta_fault`` runs it on a copy in which the snapshot fields cross on
-synchronizers of their own, and on a copy with a binary-coded lane FIFO
-pointer, and both runs must fail. A binary pointer never lets the reader
-take an unwritten entry, but a mixed value can equal the reader's own
-pointer, so the pixel side sees a full FIFO as empty and the lanes idle. The
-run with the lane FIFO held full (``+test=lane_full``) catches that.
+The metastability run (``make meta``) compiles testbench models of sync_2ff
+and reset_sync in their place, following *A Pragmatic Approach to
+Metastability-Aware Simulation* (section *Single-Cycle Delay and
+Bleed-Through*), and repeats all bench runs with clk_core at 1.176 ns and at
+1.0 ns. In the sync_2ff model, each bit that changed within a window before a
+destination edge is captured one destination cycle late at random,
+independently for each bit. The window is 98% of the fastest launching
+period, clk_core's, at each grade (1,152 ps at 1.176 ns and 980 ps at
+1.0 ns), so at most one bit of a Gray pointer is ever late, as in silicon. At
+1.0 ns the clk_ring period is exactly ten clk_core periods, and the testbench
+starts clk_ring between clk_core edges so that ring changes fall inside the
+window. The reset_sync model captures the release of its request one cycle
+late at random, and each instance draws on its own at every assertion. A
+release can be late at any phase, because the request changes at most once in
+its minimum pulse of 40 ns. The top-level testbench must pass with both
+models. Each run must also show at least one late capture in a sync_2ff, and
+at least one release must be late over all runs.
+
+Before the bench runs, ``make meta`` checks the reset_sync model on its own
+(``make meta_model`` runs this check alone). The check pulses the reset
+request 2,000 times at random phases, each pulse at least 40 ns long, with
+clk_core at each grade. In every domain the model must enter and leave reset
+only at the edges that the interface document gives in section *Resets*, with
+and without the late cycle, and over the pulses it must leave reset at both
+the plain and the late edge. A third pass shuts the sync_2ff window and
+compares the model with the RTL reset_sync, which it must match when its
+release is on time and trail by one edge when it is late.
+
+``make meta_fault`` applies one patch to a copy of the repository and runs
+``make meta`` there, which must fail. Without arguments it applies the
+snapshot fault, in which the snapshot fields have synchronizers of their own
+and reconverge with the update toggle. You run the binary-coded lane FIFO
+pointer with
+``make meta_fault META_FAULT_PATCH=tests/faults/binary_pointer.patch``. A
+binary pointer never lets the reader take an unwritten entry, but a mixed
+value can equal the reader's own pointer, so the pixel side sees a full FIFO
+as empty and the lanes idle. The run with the lane FIFO held full
+(``+test=lane_full``) catches that.
 
 Constraints
 -----------
@@ -1186,7 +1211,7 @@ most 40 s together. They cover the sustained workload, each reset alone in
 mid-traffic with an access in the first cycle after the reset ends,
 configuration updates, link stalls, mixed modes and the MPP fallback, and the
 bench checks every lane's pixel order against the model. The metastability
-run uses the sync_2ff model described above.
+run uses the sync_2ff and reset_sync models described above.
 
 The project's own scripts cover the scan shift simulation through all eight
 chains, a four-state reset simulation in Icarus in which no control output is

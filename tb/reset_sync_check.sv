@@ -140,7 +140,7 @@ module reset_sync_check;
     .rst_n_in(rst_n_in), .armed(armed), .compare(compare), .period(core_period));
   reset_sync_domain #(.DELAY(2), .PHASE(0.3), .NAME("link")) link (
     .rst_n_in(rst_n_in), .armed(armed), .compare(compare), .period(3.333));
-  reset_sync_domain #(.DELAY(0), .PHASE(2.1), .NAME("ring")) ring (
+  reset_sync_domain #(.DELAY(0), .PHASE(2.35), .NAME("ring")) ring (
     .rst_n_in(rst_n_in), .armed(armed), .compare(compare), .period(10.0));
 
   // Pulse the request at random phases, each pulse at least 40 ns long
