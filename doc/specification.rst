@@ -436,8 +436,9 @@ grant of a block's line-above window to the write of its words is a few
 intervals at most.
 
 Two rules keep the slices from waiting on each other longer than the link
-order requires. A substream decoder parses a code as soon as the words that
-hold its bits are in the balance FIFO, and it never waits for a later word. A
+order requires. A substream decoder parses a code as soon as the word that holds its first
+bit and the next word of its substream are in the balance FIFO, and it never
+waits for a later word. A
 block is reconstructed without waiting for the parse of any later block.
 
 
@@ -1016,6 +1017,46 @@ substreams that share a read port gets a read at least every second cycle
 when both ask, which covers the worst case at both widths. At width 4 the
 port is then fully used in a burst of the longest groups in both substreams.
 
+Pass queue depth
+----------------
+
+The demultiplexer records each pass that asks for words in a queue and serves
+the passes in order, one at a time. A pass that asks for no word is not
+queued. A block completes only when the queue has room for the pass that
+follows it, so the queue must never be full at that point. Otherwise a slice
+that holds the bits of its next block stops, and at a block-row end, with the
+other slice's packet at the head of the link FIFO, the decoder stops for good.
+
+Let block d complete while the pass after block m is served. The words of the
+later passes have not arrived, and at least one word of the served pass is not
+yet usable, so the parse of block d used only words of passes up to m. In each
+substream, the pass after block d-1 left held[s] at most 3,647 bits, and block
+d takes at least 1 header bit or 4 component bits of them. At most 56 whole
+words a substream therefore hold no bit of blocks 0 to d, 224 in all. The
+served pass and every queued pass wait for at least one of these words, so at
+most 223 passes are queued when a block completes. The queue reports room
+from its count alone, without the entry that leaves in the same cycle, and it
+has 224 entries.
+
+The bound holds for any content of the words and any link timing, because the
+parse can use only words that have arrived. The F bound and the slice lockstep
+do not enter, since the link may stall for any time while a slice parses every
+block that it holds. The funnel's second word lowers the figure to 219 passes,
+55 words a substream, and the depth does not rely on it.
+
+No other buffer between the router and the header hand-off can stop a slice
+that holds the bits of its next block. The header decoder stops only when two
+bit counts wait in the demultiplexer's queue and a third in its own register,
+three blocks ahead of the block that completes next, so the component decoders
+already hold the modes that they need. The rate control header queue, the mode
+and group queues, the QP queue and the reconstruction's two header registers
+hold only blocks that are already parsed in at least one substream. They fill
+only while reconstruction, or a substream that waits for its words, holds back
+an earlier block. A slice that holds the bits of its next block is therefore
+slowed by them to the pace of its prediction loop and line buffers, but never
+stopped. The funnel credits only limit how far a decoder reads ahead of the
+balance FIFO.
+
 Slice lockstep
 --------------
 
@@ -1035,8 +1076,8 @@ has asked for at least T\ :sub:`A`\ (n) + 14,336 bits, the sum of the four
 thresholds. Because the packets alternate, slice B can receive every word of
 its own stream up to at most 15 words (960 bits) short of that position, and
 one packet further when B is slice 0. To finish block n, slice B needs in each
-substream s the word that holds the last bit of block n. It asked for that
-word in the pass after some block m\ :sub:`s`, and each substream is at most
+substream s the word that follows the one holding the last bit of block n,
+because the funnel window is two words. It asked for that word in the pass after some block m\ :sub:`s`, and each substream is at most
 63 bits over its threshold after a pass. Let D\ :sub:`s` = T\ :sub:`B`\ (n)
 - T\ :sub:`B`\ (m\ :sub:`s`) be the bits that slice B spends while substream
 s works through its threshold. Slice B can stall only if, for some s,
@@ -1045,10 +1086,10 @@ s works through its threshold. Slice B can stall only if, for some s,
 
    F_B(n) - F_A(n)  >  D_s - 1,212 bits
 
-Substream s alone consumes at least TH[s] - 240 bits between the pass that
-asked for the word and the block that uses its last bit, so D\ :sub:`s` is at
-least 3,344 bits whatever the content, and a stall needs the two slices' F to
-differ by more than about 2,130 bits. The F bound of -1,024 to 1,023 limits the
+Substream s alone consumes at least TH[s] - 63 - 240 bits between the pass
+that asked for that word and the end of block n, so D\ :sub:`s` is at least
+3,281 bits whatever the content, and a stall needs the two slices' F to
+differ by more than about 2,070 bits. The F bound of -1,024 to 1,023 limits the
 difference to 2,047 bits, so a conforming stream cannot stall. This is why
 the header has the same threshold as the components: with a small header
 threshold, a slice with a BP header in every block could stall at an F
