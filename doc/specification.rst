@@ -69,8 +69,9 @@ Each module is in its own file under ``rtl/``. Cell counts are estimates at
    * - substream_demux
      - core
      - 2
-     - answers substream requests, balance FIFO pointers and read arbitration
-     - 1,500 each
+     - answers substream requests, pass queue, balance FIFO pointers and
+       read arbitration
+     - 7,300 each
    * - substream_decoder
      - core
      - 8
@@ -1102,12 +1103,14 @@ done has its remaining words discarded.
 Cells, area and outline
 -----------------------
 
-The modules add up to about 50,000 cells at width 2. The macros need about 50
+The modules add up to about 62,000 cells at width 2, 11,500 of them in the
+two demultiplexers' pass queues. The macros need about 50
 ps of hold time on every input at every corner, which can add up to 5,000
 buffers on the 1,384 macro inputs that logic drives (the balance FIFO write
 masks are constant), so the figure that counts is the placed one.
 
-At about 0.14 um2 a cell on average, 50,000 cells take about 7,000 um2. The
+The outline was sized before the pass queues were added, for 50,000 cells. At
+about 0.14 um2 a cell on average, they take about 7,000 um2. The
 four fakeram7_256x256 macros (33.25 x 84 um) take 11,172 um2 and the four
 fakeregfile_128x64 macros (8.36 x 33.6 um) take 1,124 um2, 12,296 um2 in all.
 At 53% utilization the core area is about 36,400 um2, which at 1.6:1 is about
@@ -1115,7 +1118,8 @@ At 53% utilization the core area is about 36,400 um2, which at 1.6:1 is about
 183 um of the 242 um width and 84 um of the height, which leaves the west and
 east strips and a south band of about 67 um. Up to 5,000 hold buffers would
 add about 700 um2 and raise the utilization to about 55%. These figures are
-estimates and are replaced by the measured area at RTL freeze.
+estimates and are replaced by the measured area at RTL freeze. The outline
+stays release 1.0's, and the pass queues add about 2,000 um2 of cells to it at synthesis.
 
 Core timing budget
 ------------------
