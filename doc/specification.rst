@@ -1036,8 +1036,10 @@ d takes at least 1 header bit or 4 component bits of them. At most 56 whole
 words a substream therefore hold no bit of blocks 0 to d, 224 in all. The
 served pass and every queued pass wait for at least one of these words, so at
 most 223 passes are queued when a block completes. The queue reports room
-from its count alone, without the entry that leaves in the same cycle, and it
-has 224 entries.
+from its count alone, without the entry that leaves in the same cycle, so 224
+entries would do. It has 228, one for each word that a slice can have asked
+for and not consumed (57 a substream, see `Balance FIFO depth and read
+ports`_), so it holds at most 224 passes and is never full.
 
 The bound holds for any content of the words and any link timing, because the
 parse can use only words that have arrived. The F bound and the slice lockstep

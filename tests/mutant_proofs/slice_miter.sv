@@ -187,9 +187,9 @@ module miter (
     if (started) begin
       assert (decoder.rate.headers.count <= 3'd4);
       assert (decoder.demux.substream[0].queued.bits.count <= 2'd2);
-      assert (decoder.demux.passes.count <= 9'd224);
-      assert (decoder.demux.passes.write_pointer < 8'd224);
-      assert (decoder.demux.passes.read_pointer < 8'd224);
+      assert (decoder.demux.passes.count <= 9'd228);
+      assert (decoder.demux.passes.write_pointer < 8'd228);
+      assert (decoder.demux.passes.read_pointer < 8'd228);
       assert (decoder.rate.qp_count <= 4'd8);
       assert (decoder.component[0].decoder.component.groups.count <= 4'd8);
       assert (decoder.component[1].decoder.component.groups.count <= 4'd8);
