@@ -88,12 +88,20 @@ with that 0.78 mW added the power is 80.85 and 84.80 mW.
 ## Open items
 
 signoff/pending holds the row mutant_survivors, which release 1.0 left open
-and release 1.3 rewrote from the draws of its RTL. Mutant 6 of the default
-draw is proved equivalent by `make mutant-proofs`, and mutant 24 (raster_row
-bit 9) is caught only by `make tall`, a run of about 50 s kept out of the
-bench's run list. The three survivors of the `--seed 1` draw (27, 28 and
-102) are proved by `make mutant-proofs`, 28 under the demultiplexer's credit
-loop and 27 and 102 under picture-start conditions argued from the RTL.
+and which follows the draws of the current RTL. The default draw catches 27
+of 30 mutants and all 20 in control logic. Its mutant 26 is proved equivalent
+by `make mutant-proofs`, and mutant 28 (raster_row bit 9) is caught only by
+`make tall`, a run of about 50 s kept out of the bench's run list. Mutant 0
+lets one slot of the pass queue load without a push. It is equivalent by an
+argument, not a proof: such a load reaches a queued pass only when the queue
+is full, and the specification's section *Pass queue depth* bounds the queue
+at 224 passes of its 228 entries. The `--seed 1` draw catches 27 of 30 and
+19 of 20. Its survivors 27, 28 and 106 are proved by `make mutant-proofs`, 28
+under the demultiplexer's credit loop and 27 and 106 under picture-start
+conditions argued from the RTL. Its survivor 30 lets the header substream win
+every contested read of its balance FIFO macro. It is neither caught nor
+proved, because it changes only the cycle in which such a word is read, and
+only the timing of the ports could show it.
 
 A second row, power_macro_bus_pins, is a fault of the sign-off command: its
 power check counts no internal power on the macros' address and data pins,
