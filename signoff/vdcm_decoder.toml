@@ -246,17 +246,19 @@ modes = ["func", "func_1g"]
 reason = "The core loads the picture count into the hold register only while request and acknowledge differ. The ring copies it through a clock gate enabled once the synchronized acknowledge equals request, so the hold register is still while the ring takes it."
 
 # resets
+# Where reset_sync has no delay, its second stage is also its early output, and synthesis names the flop
+# after that output (ahead_reg), so the pixel and ring entries end there.
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_link_n", "rst_px_n"]
-to = ["core_reset.first_stage_reg", "core_reset.retime.d_reg", "link_reset.first_stage_reg", "link_reset.retime.d_reg", "px_reset.first_stage_reg", "px_reset.retime.d_reg"]
+to = ["core_reset.first_stage_reg", "core_reset.retime.d_reg", "link_reset.first_stage_reg", "link_reset.retime.d_reg", "px_reset.first_stage_reg", "px_reset.ahead_reg"]
 modes = ["func", "func_1g"]
 reason = "The three asynchronous data-path reset pins form one reset request, which clears only the two asynchronous-reset flops of the reset_sync in each of the core, link and pixel domains. Each domain leaves reset through them and asserts and releases it through the sync_2ff that follows, on its own clock edges."
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_ring_n"]
-to = ["ring_reset.first_stage_reg", "ring_reset.retime.d_reg"]
+to = ["ring_reset.first_stage_reg", "ring_reset.ahead_reg"]
 modes = ["func", "func_1g"]
 reason = "The asynchronous ring reset pin clears only the two asynchronous-reset flops of the ring domain's reset_sync, and the sync_2ff that follows asserts and releases the ring's reset on clk_ring edges."
 
