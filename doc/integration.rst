@@ -509,6 +509,32 @@ difference is not known. clk_core's insertion delay on r30 is 326.6 ps,
 against 345.6 ps on release 1.0.
 
 
+Release 1.4
+===========
+
+Release 1.4 mends two faults of release 1.3's RTL and is a new layout of the
+whole block, built by the flow from its RTL. It is not signed off yet: its
+layout, run r36, failed the sign-off on the port skew of one register, and
+the figures elsewhere in these notes are still release 1.3's.
+
+A slice could stop for good at the end of a block row on a conforming
+picture, mostly at low bits per block. The substream demultiplexer queued the
+passes that wait for their words in eight entries and stopped taking blocks
+while they were full, so a slice whose next words lay behind the other
+slice's packet on the link could not finish its row. The queue holds 224
+passes, the bound that the *vdcm_decoder specification*, section *Pass queue
+depth*, derives, and every conforming picture decodes completely.
+
+link_ready fell at the link edge at which the link domain enters reset, so
+a word could transfer at that edge and be lost. link_ready is 0 from one link
+edge earlier, link edge 4 (5) after a data-path reset pin falls, and it can
+fall earlier still once the reset is requested. It rises at the same edge as
+before. The *vdcm_decoder interface*, section *Resets*, gives the table.
+
+Ports, pins, outline, register addresses and reset values are as in release
+1.3, and so are the pixels of every picture that decoded before.
+
+
 Release 1.3
 ===========
 

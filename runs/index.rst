@@ -351,6 +351,15 @@ Table
      - 0
      - 0 (sign-off and router)
      - 84.02 mW in func_1g, 80.07 mW in func; 69,956 placed cells; nets_rerouted 79, cells_moved 0
+   * - r36
+     - 2de848e
+     - new layout of release 1.3's RTL with the pass queue at 228 entries and link_ready cleared one link edge early (RTL of 7ebd079): SIGNOFF FAIL, 27 passed; clocks fails on port skew (52.1 ps against 50 at one chain-start register, func_1g FF), faults on a fault patch that no longer applied (regenerated); every other check and the project's clock, lane, SLVT and layer checks pass (runs/r36_pass_queue_layout.rst)
+     - +26.6
+     - 0.0
+     - +9.3
+     - 0
+     - 0 (sign-off and router)
+     - 88.53 mW in func_1g; 81,682 placed cells; 58.4% starting utilization
 
 Releases
 --------
@@ -409,6 +418,15 @@ with the router's rule check and blockages, was clean. r35 built the base,
 the ECO and the sign-off end to end at 2455fb0 in a fresh clone with an
 empty build folder, with r34's figures. Release 1.3's release commit is
 2455fb0, and its layout is r35's.
+
+Release 1.4 mends two faults of release 1.3's RTL: a slice could stop for
+good at a block-row end, because the demultiplexer's pass queue had eight
+entries, and a word could transfer at the link edge at which the link domain
+enters reset. The pass queue of 228 entries adds about 11,500 cells, so r36
+is a new layout by the whole flow. It met setup, hold, routing, power and
+the project's checks, but its sign-off failed on the port skew of one
+chain-start register in ``func_1g`` at FF (52.1 ps against 50 ps), which is
+open in signoff/pending, so release 1.4 is not signed off.
 
 Release figures
 ---------------

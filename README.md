@@ -24,6 +24,7 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
+| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r36](runs/r36_pass_queue_layout.rst), a new layout | none yet | not signed off: port skew of one register, 52.1 ps against 50 ps in `func_1g` at FF |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
@@ -36,15 +37,23 @@ run in the project's checkout, where it passed.
 
 Release 1.3 is a functional ECO on release 1.2's routed layout: an UPDATE
 with PICTURE_ROWS outside 1 to 1,080 or BITS_PER_BLOCK outside 32 to 384
-loads nothing and sets FLAGS bit 1. `make signoff` builds release 1.2's
-layout from its release commit in build/base (`make base`), copies the
-changed logic from the new synthesis into it and routes only the changed
-nets, and the sign-off's frozen check passed with no cell moved and 79 nets
-rerouted, the change list's nets, and `--release` and `make views` passed
-too. Run r34 made the ECO across several commits on run r33's base; run r35
-built the base, the ECO and the sign-off again at the release commit in a
-fresh clone with an empty build folder, in about 3 h 20 min, and gave r34's
-change list and every one of its sign-off figures.
+loads nothing and sets FLAGS bit 1. Run r35 built release 1.2's layout, the
+ECO and the sign-off at the release commit 2455fb0 in a fresh clone, and
+`--release` and `make views` passed too. The ECO's make files
+(flow/base.mk, flow/functional_eco.mk) and scripts stay in the tree, and
+run at 2455fb0.
+
+Release 1.4 mends two faults of release 1.3's RTL. The demultiplexer's pass
+queue had eight entries, so a slice could stop for good at a block-row end
+on a conforming picture. It holds 228 passes, and the specification's
+section *Pass queue depth* derives the bound. link_ready fell at the edge at
+which the link domain enters reset, so a word could transfer there and be
+lost, and it is cleared one link edge earlier. The queue adds about 11,500
+cells, so run r36 is a new layout of the whole block in release 1.0's
+outline, at 58.4% starting utilization. It met setup, hold, routing, power
+and the project's clock, lane, SLVT and layer checks, but the sign-off
+failed on the port skew of one scan chain's first register in `func_1g` at
+FF (signoff/pending), so release 1.4 is not signed off yet.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
@@ -57,28 +66,28 @@ hold figures are the worst of SS and FF. Macro paths, power and IR drop rest
 on typical-only SRAM views and are estimates. [Runs](runs/index.rst) gives the
 full figures.
 
-| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) |
-|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included |
-| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` |
-| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF |
-| Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
-| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps | setup 169.6 ps, hold 125.3 ps |
-| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps | 3.3 ps |
-| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most |
-| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps |
-| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps |
-| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) |
-| Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same | the same |
-| DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass | pass |
-| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` |
-| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` |
-| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 |
-| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% |
-| Scan shift and reset simulations (check) | pass | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a |
+| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) | Release 1.4 attempt (r36) |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included | FAIL: port skew 52.1 ps against 50 ps at one register in `func_1g` at FF, and a fault patch that no longer applied (regenerated since) |
+| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +165.1 ps in `func`, +26.6 ps in `func_1g` |
+| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +9.3 ps at FF |
+| Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
+| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps | setup 169.6 ps, hold 125.3 ps | setup 164.4 ps, hold 124.1 ps |
+| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps | 3.3 ps | 7.1 ps |
+| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 77.1 ps, others 50.0 ps at most |
+| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps | 335.9 ps and 151.2 ps |
+| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps | 57.9 ps |
+| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% | 20.02% |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) | release 1.0's, at 58.4% starting utilization |
+| Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same | the same | 0 violations, none of 1,408 reserved tracks used |
+| DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass | pass | pass |
+| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.33%, judged in `func_1g` |
+| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 88.53 mW in `func_1g`, `func` not yet run |
+| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 | 81,682 |
+| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.59% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 90% and 100% |
+| Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | running when recorded |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | not yet timed |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
@@ -134,14 +143,10 @@ and coverage), the flow through placement with its early sign-off and
 floorplan check, and the metastability run at both grades (clk_core at
 1.176 ns and 1.0 ns) followed by the mutant proofs.
 
-`make signoff` builds the base (`make base`, release 1.2's layout from its
-release commit, about 2.5 hours), synthesizes rtl/, runs the functional ECO
-(`make functional-eco`) and the final stage, then the whole sign-off and the
-project's checks, `make eco-timing` among them. Each stage is redone when
-its inputs' content changes. The flow's stages from `make synth` to
-`make hold-vt` still build a layout of rtl/ from scratch, as CI does
-through placement, but `make finish` now finishes the ECO's database unless
-FINISH_DB names another. `make views`
+`make signoff` synthesizes rtl/, runs the flow from the floorplan to the
+final stage, then the whole sign-off and the project's checks. Each stage is
+redone when its inputs' content changes, and `make finish` finishes the hold
+threshold stage's database unless FINISH_DB names another. `make views`
 writes and reads back the hand-off views. `make power-breakdown` splits the
 sign-off's workload power by macro pin, clock, unit and threshold voltage in
 both grades, and `make power-stage` estimates it before detailed routing.
