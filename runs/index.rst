@@ -353,7 +353,7 @@ Table
      - 84.02 mW in func_1g, 80.07 mW in func; 69,956 placed cells; nets_rerouted 79, cells_moved 0
    * - r36
      - 2de848e
-     - new layout of release 1.3's RTL with the pass queue at 228 entries and link_ready cleared one link edge early (RTL of 7ebd079): SIGNOFF FAIL, 27 passed; clocks fails on port skew (52.1 ps against 50 at one chain-start register, func_1g FF), faults on a fault patch that no longer applied (regenerated); every other check and the project's clock, lane, SLVT and layer checks pass (runs/r36_pass_queue_layout.rst)
+     - new layout of release 1.3's RTL with the pass queue at 228 entries and link_ready cleared one link edge early (RTL of 7ebd079): SIGNOFF FAIL, 27 passed; clocks fails on port skew (52.1 ps against 50 at one chain-start register, func_1g FF), faults on a fault patch that no longer applied (regenerated); every other check and the project's clock, lane, SLVT, layer, scan shift, reset and drop-in checks pass; the floorplan check misses 53% starting utilization (58.39%) (runs/r36_pass_queue_layout.rst)
      - +26.6
      - 0.0
      - +9.3
@@ -425,8 +425,9 @@ entries, and a word could transfer at the link edge at which the link domain
 enters reset. The pass queue of 228 entries adds about 11,500 cells, so r36
 is a new layout by the whole flow. It met setup, hold, routing, power and
 the project's checks, but its sign-off failed on the port skew of one
-chain-start register in ``func_1g`` at FF (52.1 ps against 50 ps), which is
-open in signoff/pending, so release 1.4 is not signed off.
+chain-start register in ``func_1g`` at FF (52.1 ps against 50 ps), and the
+floorplan check missed the 53% starting utilization at 58.39%. Both are open
+in signoff/pending, so release 1.4 is not signed off.
 
 Release figures
 ---------------
@@ -558,6 +559,12 @@ empty HOME on the project's machine.
      - local clone
      - 409 s
      - ``.ci/run`` with an empty HOME, alone on the machine, after r35
+   * - 0d0c2e7
+     - local clone
+     - 562 s, failed
+     - ``.ci/run`` with an empty HOME, beside r36's project checks: the
+       floorplan check misses 53% starting utilization (58.39%), every
+       other job passes
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's

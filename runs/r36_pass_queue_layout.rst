@@ -105,9 +105,17 @@ Mutants caught, default draw                93.3%             90.0%
 Coverage, lines and branches                99.50%, 98.27%    99.51%, 98.59%
 ==========================================  ================  ===============
 
-``--record`` wrote these figures into runs/signoff.csv. The power in
-``func`` and the power breakdown were not recorded by this run, and neither
+``--record`` wrote these figures into runs/signoff.csv. The power
+breakdown was not run, and neither
 ``--release`` nor ``make views`` was run, because the sign-off did not pass.
-The scan shift simulation, the four-state reset simulation and the drop-in
-check were still running when this record was written, and their results
-are not in it.
+Of the project's checks, the scan shift simulation (eight chains), the
+four-state reset simulation and the drop-in check passed. The floorplan
+check failed on one item, ``MISS  utilization 58.39% (53% +/- 0.5)``: the
+pass queues fill release 1.0's fixed outline beyond the requirements' 53%
+starting utilization, which the locked die area and the drop-in check do not
+let the outline follow. The miss is open in signoff/pending
+(floorplan_utilization), and CI, which runs the same check on its own
+placement, fails on it: ``.ci/run`` in a fresh clone of 0d0c2e7 with an
+empty HOME ended with status 2 after 562 s, with every other job passing.
+
+The power check alone in ``func`` gave 84.021 mW (target 87.5).

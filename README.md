@@ -24,7 +24,7 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
-| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r36](runs/r36_pass_queue_layout.rst), a new layout | none yet | not signed off: port skew of one register, 52.1 ps against 50 ps in `func_1g` at FF |
+| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r36](runs/r36_pass_queue_layout.rst), a new layout | none yet | not signed off: port skew of one register, 52.1 ps against 50 ps in `func_1g` at FF, and 58.4% starting utilization against 53% |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
@@ -50,10 +50,11 @@ section *Pass queue depth* derives the bound. link_ready fell at the edge at
 which the link domain enters reset, so a word could transfer there and be
 lost, and it is cleared one link edge earlier. The queue adds about 11,500
 cells, so run r36 is a new layout of the whole block in release 1.0's
-outline, at 58.4% starting utilization. It met setup, hold, routing, power
-and the project's clock, lane, SLVT and layer checks, but the sign-off
-failed on the port skew of one scan chain's first register in `func_1g` at
-FF (signoff/pending), so release 1.4 is not signed off yet.
+outline. It met setup, hold, routing, power and the project's clock, lane,
+SLVT, layer, scan shift, reset and drop-in checks. The sign-off failed on the
+port skew of one scan chain's first register in `func_1g` at FF, and the
+floorplan check on the starting utilization, 58.4% against 53% (both in
+signoff/pending), so release 1.4 is not signed off yet.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
@@ -78,16 +79,16 @@ full figures.
 | Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps | 335.9 ps and 151.2 ps |
 | Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps | 57.9 ps |
 | SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% | 20.02% |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) | release 1.0's, at 58.4% starting utilization |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) | release 1.0's, at 58.4% starting utilization, a miss of the floorplan check (53% +/- 0.5) |
 | Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same | the same | 0 violations, none of 1,408 reserved tracks used |
 | DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass | pass | pass |
 | Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.33%, judged in `func_1g` |
-| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 88.53 mW in `func_1g`, `func` not yet run |
+| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 84.02 mW in `func`, 88.53 mW in `func_1g` |
 | Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 | 81,682 |
 | Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.59% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 90% and 100% |
-| Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | running when recorded |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | not yet timed |
+| Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | pass |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | fails in 562 s at 0d0c2e7 (local clone), on the floorplan check's utilization |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
@@ -111,6 +112,15 @@ conditions argued from the RTL. Its survivor 30 lets the header substream win
 every contested read of its balance FIFO macro. It is neither caught nor
 proved, because it changes only the cycle in which such a word is read, and
 only the timing of the ports could show it.
+
+A row floorplan_utilization records a miss of release 1.4's RTL. The
+floorplan check, which CI runs, holds the starting utilization to the
+requirements' 53% +/- 0.5, and the pass queues' 11,500 cells fill release
+1.0's fixed outline to 58.39%. The locked die area and the drop-in check keep
+that outline, so the two targets cannot both hold for this RTL, and CI fails
+on that check until the pass queue is made smaller or the target is decided
+again. A row for the port skew of run r36 holds the sign-off's failing item
+and the mend planned.
 
 A second row, power_macro_bus_pins, is a fault of the sign-off command: its
 power check counts no internal power on the macros' address and data pins,
