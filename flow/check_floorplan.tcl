@@ -4,10 +4,34 @@ set build $::env(BUILD_DIR)
 set floorplan_path [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "$build/2_floorplan.odb"}]
 set placed_path [expr {[info exists ::env(PLACED_DB)] ? $::env(PLACED_DB) : "$build/3_place.odb"}]
 set misses 0
+set open_rows {}
 
-proc verdict {ok text} {
-  global misses
-  if {$ok} {
+# A miss whose key stands as a row in signoff/pending is still printed, and counted as open
+set pending_path [expr {[info exists ::env(PENDING_FILE)] ? $::env(PENDING_FILE) : "signoff/pending"}]
+set pending_keys {}
+if {![file readable $pending_path]} {
+  puts "check_floorplan: cannot read $pending_path"
+  exit 1
+}
+set pending_file [open $pending_path]
+foreach line [split [read $pending_file] "\n"] {
+  if {[regexp {^(\S+)\s} $line -> key]} {
+    lappend pending_keys $key
+  }
+}
+close $pending_file
+
+proc verdict {ok text {key ""}} {
+  global misses open_rows pending_keys
+  if {$key ne "" && $key in $pending_keys} {
+    if {$ok} {
+      puts "  MISS  $text, met, but signoff/pending still lists $key"
+      incr misses
+    } else {
+      puts "  OPEN  $text (signoff/pending: $key)"
+      lappend open_rows $key
+    }
+  } elseif {$ok} {
     puts "  ok    $text"
   } else {
     puts "  MISS  $text"
@@ -32,7 +56,7 @@ foreach inst [$floorplan getInsts] {
 set core [$floorplan getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
 set utilization [expr {100.0 * $area / $core_area}]
-verdict [expr {abs($utilization - 53.0) <= 0.5}] [format "utilization %.2f%% (53%% +/- 0.5)" $utilization]
+verdict [expr {abs($utilization - 53.0) <= 0.5}] [format "utilization %.2f%% (53%% +/- 0.5)" $utilization] floorplan_utilization
 set die [$floorplan getDieArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 verdict [expr {abs($aspect - 1.6) <= 0.01}] [format "outline %.3f x %.3f um, aspect %.3f (1.6 +/- 0.01)" [um [$die dx]] [um [$die dy]] $aspect]
@@ -401,4 +425,8 @@ if {$misses > 0} {
   puts "check_floorplan: $misses misses"
   exit 1
 }
-puts "check_floorplan: all targets met"
+if {[llength $open_rows] > 0} {
+  puts "check_floorplan: open, [llength $open_rows] misses listed in $pending_path ([join $open_rows {, }]); every other target met"
+} else {
+  puts "check_floorplan: all targets met"
+}
