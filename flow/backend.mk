@@ -5,7 +5,7 @@ export ROUTE_THREADS ?= 8
 export DETAIL_ROUTE_THREADS ?= 14
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: cts grt route hold-vt finish
+.PHONY: cts grt route hold-vt scan-head finish
 
 # Clock trees, timing repair at both corners
 # clk_core's skew target under placement estimates, 25 ps under the limit for what routing adds
@@ -76,8 +76,41 @@ $(BUILD_DIR)/5_6_hold_vt.odb: $(BUILD_DIR)/hold_vt.stamp
 	$(call openroad_stage,flow/hold_vt.tcl,$(BUILD_DIR)/hold_vt.log,3600)
 	@cat $(BUILD_DIR)/5_6_hold_vt_swaps.txt
 
-# The routed database to finish, the hold threshold stage's unless FINISH_DB names another
-FINISH_DB ?= $(BUILD_DIR)/5_6_hold_vt.odb
+# Scan heads near the clock arrival of the other port registers
+# A clk_core chain's head takes its scan input from a port, so its clock must
+# lie within 5% of the period of the mean of the ten clk_core port registers
+# (the heads and tails of chains 0 to 4), 50 ps in func_1g. Stitching by
+# location put chain 0's head behind a clock gate at the end of a long leaf
+# net, 52.1 ps late at FF (run r36). This stage picks, for each head more than
+# SCAN_HEAD_LIMIT_PS from the mean at FF, a flop of its chain within
+# SCAN_HEAD_RADIUS_UM that brings the largest distance down most, makes it the
+# head (scan inputs only), repairs hold on the new scan paths and routes them.
+SCAN_HEAD_LIMIT_PS ?= 45
+SCAN_HEAD_RADIUS_UM ?= 10
+$(BUILD_DIR)/scan_head.stamp: $(BUILD_DIR)/5_6_hold_vt.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_6_hold_vt.odb $(BUILD_DIR)/5_4_hold.spef $(BUILD_DIR)/5_4_hold.sdc flow/scan_head_pick.tcl flow/scan_chain.tcl flow/eco_scan_head.tcl flow/eco_route.tcl flow/extract.tcl flow/eco_timing.tcl,SCAN_HEAD_LIMIT_PS=$(SCAN_HEAD_LIMIT_PS) SCAN_HEAD_RADIUS_UM=$(SCAN_HEAD_RADIUS_UM) ECO_HOLD_MARGIN_PS=$(ECO_HOLD_MARGIN_PS) ECO_SETUP_MARGIN_PS=$(ECO_SETUP_MARGIN_PS) ECO_ROUTE_ATTEMPTS=$(ECO_ROUTE_ATTEMPTS) ROUTE_THREADS=$(ROUTE_THREADS) DETAIL_ROUTE_THREADS=$(DETAIL_ROUTE_THREADS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_7_scan_head.odb: $(BUILD_DIR)/scan_head.stamp
+	@rm -f $(addprefix $(BUILD_DIR)/5_7_scan_head_,picks.txt placed.odb failed.odb changes.txt routing.txt)
+	$(call eco_session,SCAN_HEAD_LIMIT_PS=$(SCAN_HEAD_LIMIT_PS) SCAN_HEAD_RADIUS_UM=$(SCAN_HEAD_RADIUS_UM),flow/scan_head_pick.tcl,$(BUILD_DIR)/scan_head_pick.log,1800)
+	@grep -E '^(Port registers|Chain [0-9]|After the moves)' $(BUILD_DIR)/scan_head_pick.log
+	$(call eco_session,,flow/eco_scan_head.tcl,$(BUILD_DIR)/scan_head.log,3600)
+	$(call eco_route,5_7_scan_head,scan_head_route,flow/eco_route.tcl)
+	$(call eco_session,EXTRACT_DB=$(BUILD_DIR)/5_7_scan_head.odb EXTRACT_SPEF=$(BUILD_DIR)/5_7_scan_head.spef,flow/extract.tcl,$(BUILD_DIR)/scan_head_extract.log,1800)
+	$(call eco_session,CORNER=SS TIMING_DB=$(BUILD_DIR)/5_7_scan_head.odb TIMING_SPEF=$(BUILD_DIR)/5_7_scan_head.spef TIMING_SDC=$(BUILD_DIR)/5_7_scan_head.sdc TIMING_REPORT=$(BUILD_DIR)/5_7_scan_head_after_SS.txt,flow/eco_timing.tcl,$(BUILD_DIR)/scan_head_timing_after_SS.log,1800)
+	$(call eco_session,CORNER=FF TIMING_DB=$(BUILD_DIR)/5_7_scan_head.odb TIMING_SPEF=$(BUILD_DIR)/5_7_scan_head.spef TIMING_SDC=$(BUILD_DIR)/5_7_scan_head.sdc TIMING_REPORT=$(BUILD_DIR)/5_7_scan_head_after_FF.txt,flow/eco_timing.tcl,$(BUILD_DIR)/scan_head_timing_after_FF.log,1800)
+	@{ echo "Scan head stage on $(BUILD_DIR)/5_6_hold_vt.odb (flow/scan_head_pick.tcl and flow/eco_scan_head.tcl, logs scan_head_pick.log and scan_head.log)"; echo; \
+	  grep -E '^(Port registers|Chain [0-9]|After the moves)' $(BUILD_DIR)/scan_head_pick.log; echo; \
+	  cat $(BUILD_DIR)/5_7_scan_head_changes.txt; echo; \
+	  cat $(BUILD_DIR)/5_7_scan_head_routing.txt; echo; \
+	  echo "Slack after the stage (5_7_scan_head.odb extracted, 5_7_scan_head.sdc, one corner a session)"; \
+	  cat $(BUILD_DIR)/5_7_scan_head_after_SS.txt $(BUILD_DIR)/5_7_scan_head_after_FF.txt; } > $(BUILD_DIR)/scan_head_summary.txt
+	@cat $(BUILD_DIR)/scan_head_summary.txt
+
+scan-head: $(BUILD_DIR)/5_7_scan_head.odb
+
+# The routed database to finish, the scan head stage's unless FINISH_DB names another
+FINISH_DB ?= $(BUILD_DIR)/5_7_scan_head.odb
 export FINISH_DB
 $(BUILD_DIR)/finish.stamp: $(FINISH_DB) FORCE
 	$(call stamp,$@,$(FINISH_DB) $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
