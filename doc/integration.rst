@@ -513,17 +513,19 @@ Release 1.4
 ===========
 
 Release 1.4 mends two faults of release 1.3's RTL and is a new layout of the
-whole block, built by the flow from its RTL. It is not signed off yet: its
-layout, run r36, failed the sign-off on the port skew of one register, and
-the figures elsewhere in these notes are still release 1.3's.
+whole block, built by the flow from its RTL. Its layout, run r37, passed the
+sign-off; its starting utilization is 58.4% against the 53% at which the
+outline was sized, which stays open. The figures elsewhere in these notes
+are release 1.3's unless a section names release 1.4.
 
 A slice could stop for good at the end of a block row on a conforming
 picture, mostly at low bits per block. The substream demultiplexer queued the
 passes that wait for their words in eight entries and stopped taking blocks
 while they were full, so a slice whose next words lay behind the other
-slice's packet on the link could not finish its row. The queue holds 224
-passes, the bound that the *vdcm_decoder specification*, section *Pass queue
-depth*, derives, and every conforming picture decodes completely.
+slice's packet on the link could not finish its row. The queue has 228
+entries, above the bound of 224 queued passes that the *vdcm_decoder
+specification*, section *Pass queue depth*, derives, so a slice never stops
+on a full queue.
 
 link_ready fell at the link edge at which the link domain enters reset, so
 a word could transfer at that edge and be lost. link_ready is 0 from one link

@@ -360,6 +360,15 @@ Table
      - 0
      - 0 (sign-off and router)
      - 88.53 mW in func_1g; 81,682 placed cells; 58.4% starting utilization
+   * - r37
+     - 3910b32
+     - r36's layout with the flow's scan head stage (5_7_scan_head): chain 0 starts at left_inverted[488] in place of current[293], one delay cell, 704 nets laid again in one route attempt; port skew 38.5 ps (limit 50) in func_1g at FF; make signoff at 34e4b2f failed only on the pending row that this stage made stale, and signoff run --record at 3910b32 gave SIGNOFF PASS, 29 passed; every project check passes (runs/r37_scan_head.rst)
+     - +28.4
+     - 0.0
+     - +9.1
+     - 0
+     - 0 (sign-off and router)
+     - 88.52 mW in func_1g, 84.02 mW in func; 81,683 placed cells; 58.4% starting utilization
 
 Releases
 --------
@@ -426,8 +435,11 @@ enters reset. The pass queue of 228 entries adds about 11,500 cells, so r36
 is a new layout by the whole flow. It met setup, hold, routing, power and
 the project's checks, but its sign-off failed on the port skew of one
 chain-start register in ``func_1g`` at FF (52.1 ps against 50 ps), and the
-floorplan check missed the 53% starting utilization at 58.39%. Both are open
-in signoff/pending, so release 1.4 is not signed off.
+floorplan check missed the 53% starting utilization at 58.39%. r37 runs the
+flow's new scan head stage on r36's routed layout: chain 0 starts at a flop
+of the same chain whose clock lies 25.6 ps earlier, and the port skew reads
+38.5 ps. Its sign-off passed (SIGNOFF PASS, 29 checks), so release 1.4 is signed off on r37; ``--release`` and ``make views`` were not run. The utilization miss stays open in
+signoff/pending.
 
 Release figures
 ---------------
@@ -565,6 +577,12 @@ empty HOME on the project's machine.
      - ``.ci/run`` with an empty HOME, beside r36's project checks: the
        floorplan check misses 53% starting utilization (58.39%), every
        other job passes
+   * - 34e4b2f
+     - local clone
+     - 481 s
+     - ``.ci/run`` with an empty HOME, beside r37's scan head route and
+       final stage: every job passes, and the floorplan check prints the
+       utilization miss as OPEN under its signoff/pending row
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's

@@ -24,7 +24,7 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
-| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r36](runs/r36_pass_queue_layout.rst), a new layout | none yet | not signed off: port skew of one register, 52.1 ps against 50 ps in `func_1g` at FF, and 58.4% starting utilization against 53% |
+| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r37](runs/r37_scan_head.rst), the scan head stage on run [r36](runs/r36_pass_queue_layout.rst)'s new layout | none yet | SIGNOFF PASS (run r37); `--release` and `make views` not run; 58.4% starting utilization against 53% open |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
@@ -51,13 +51,17 @@ which the link domain enters reset, so a word could transfer there and be
 lost, and it is cleared one link edge earlier. The queue adds about 11,500
 cells, so run r36 is a new layout of the whole block in release 1.0's
 outline. It met setup, hold, routing, power and the project's clock, lane,
-SLVT, layer, scan shift, reset and drop-in checks. The sign-off failed on the
-port skew of one scan chain's first register in `func_1g` at FF, and the
-starting utilization is 58.4% against 53% (both in signoff/pending), so
-release 1.4 is not signed off yet. The flow's scan head stage
-(flow/scan_head_pick.tcl, flow/eco_scan_head.tcl, stage 5_7_scan_head after
-the hold threshold stage) is the mend for the port skew: it starts that chain
-at a flop of the same chain whose clock lies near the port registers' mean.
+SLVT, layer, scan shift, reset and drop-in checks. Its sign-off failed on
+the port skew of one scan chain's first register in `func_1g` at FF (52.1 ps
+against 50 ps). The flow's scan head stage (flow/scan_head_pick.tcl,
+flow/eco_scan_head.tcl, stage 5_7_scan_head after the hold threshold stage)
+starts that chain at a flop of the same chain whose clock lies nearer the
+port registers' mean, and run r37, that stage on r36's layout, gave SIGNOFF
+PASS with the port skew at 38.5 ps and every project check passing. The
+starting utilization, 58.4% against 53%, stays open in signoff/pending.
+Neither `--release` nor `make views` was run on r37, and release 1.4 has no
+release commit yet; r37 was built in the project's checkout on r36's
+build folder, not end to end in a fresh clone.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
@@ -70,33 +74,35 @@ hold figures are the worst of SS and FF. Macro paths, power and IR drop rest
 on typical-only SRAM views and are estimates. [Runs](runs/index.rst) gives the
 full figures.
 
-| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) | Release 1.4 attempt (r36) |
+| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) | Release 1.4 (r37) |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included | FAIL: port skew 52.1 ps against 50 ps at one register in `func_1g` at FF, and a fault patch that no longer applied (regenerated since) |
-| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +165.1 ps in `func`, +26.6 ps in `func_1g` |
-| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +9.3 ps at FF |
+| Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included | PASS in `func`, `func_1g` and `shift` (29 checks) |
+| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +165.1 ps in `func`, +28.4 ps in `func_1g` |
+| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +9.1 ps at FF |
 | Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
 | Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps | setup 169.6 ps, hold 125.3 ps | setup 164.4 ps, hold 124.1 ps |
 | Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps | 3.3 ps | 7.1 ps |
-| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 77.1 ps, others 50.0 ps at most |
-| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps | 335.9 ps and 151.2 ps |
+| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 74.8 ps, others 50.1 ps at most |
+| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps | 335.3 ps and 151.1 ps |
 | Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps | 57.9 ps |
 | SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% | 20.02% |
 | Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) | release 1.0's, at 58.4% starting utilization, a miss of the floorplan check (53% +/- 0.5) |
 | Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same | the same | 0 violations, none of 1,408 reserved tracks used |
 | DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass | pass | pass |
-| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.33%, judged in `func_1g` |
-| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 84.02 mW in `func`, 88.53 mW in `func_1g` |
-| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 | 81,682 |
+| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.32%, judged in `func_1g` |
+| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 84.01 mW in `func`, 88.52 mW in `func_1g` |
+| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 | 81,683 |
 | Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.59% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 90% and 100% |
 | Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | fails in 562 s at 0d0c2e7 (local clone), on the floorplan check's utilization |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 481 s at 34e4b2f (local clone), the utilization miss printed as OPEN |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
 counts no power on the macros' address and data pins (see Open items), and
-with that 0.78 mW added the power is 80.85 and 84.80 mW.
+with that 0.78 mW added the power is 80.85 and 84.80 mW. On release 1.4's
+layout (r37) that part is 0.82 mW in each grade, and the power with it is
+84.83 mW in `func` and 89.33 mW in `func_1g`.
 
 ## Open items
 
@@ -124,9 +130,7 @@ that outline, so the two targets cannot both hold for this RTL. The check
 still measures the utilization and prints the miss, as OPEN, because its key
 is a row of signoff/pending; it fails on any miss that has no row, and on a
 row whose target is met, so CI passes with this one miss listed and fails on
-any other. Without the row the check fails on run r36's placement. A row for
-the port skew of run r36 holds the sign-off's failing item and its mend, the
-scan head stage.
+any other. Without the row the check fails on run r36's placement.
 
 A second row, power_macro_bus_pins, is a fault of the sign-off command: its
 power check counts no internal power on the macros' address and data pins,
