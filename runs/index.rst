@@ -438,7 +438,7 @@ chain-start register in ``func_1g`` at FF (52.1 ps against 50 ps), and the
 floorplan check missed the 53% starting utilization at 58.39%. r37 runs the
 flow's new scan head stage on r36's routed layout: chain 0 starts at a flop
 of the same chain whose clock lies 25.6 ps earlier, and the port skew reads
-38.5 ps. Its sign-off passed (SIGNOFF PASS, 29 checks), so release 1.4 is signed off on r37; ``--release`` and ``make views`` were not run. The utilization miss stays open in
+38.5 ps. Its sign-off passed (SIGNOFF PASS, 29 checks), so release 1.4 is signed off on r37, and ``make views`` gave 19 views, each read back; ``--release`` was not run. The utilization miss stays open in
 signoff/pending.
 
 Release figures
@@ -583,6 +583,11 @@ empty HOME on the project's machine.
      - ``.ci/run`` with an empty HOME, beside r37's scan head route and
        final stage: every job passes, and the floorplan check prints the
        utilization miss as OPEN under its signoff/pending row
+   * - 90766b9
+     - local clone
+     - 501 s
+     - ``.ci/run`` with an empty HOME, beside ``make views``: every job
+       passes, the utilization miss printed as OPEN
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's

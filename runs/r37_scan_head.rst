@@ -121,6 +121,7 @@ data pins, as on release 1.1's layout; the 'tool:' row power_macro_bus_pins
 stays. With that part the power is 89.33 and 84.83 mW (targets 94.0 and
 87.5 mW).
 
-Not run: ``--release``, ``make views``, and a rebuild end to end in a fresh
-clone. A local CI run of 34e4b2f (``.ci/run``, empty HOME, beside the final
+``make views -j4`` at 90766b9 on r37's layout ended ``views: PASS, 19 views
+in build/vdcm_decoder/views, each read back``. Not run: ``--release``, and a
+rebuild end to end in a fresh clone. A local CI run of 34e4b2f (``.ci/run``, empty HOME, beside the final
 stage) passed in 481 s.

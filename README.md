@@ -24,7 +24,7 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
-| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r37](runs/r37_scan_head.rst), the scan head stage on run [r36](runs/r36_pass_queue_layout.rst)'s new layout | none yet | SIGNOFF PASS (run r37); `--release` and `make views` not run; 58.4% starting utilization against 53% open |
+| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r37](runs/r37_scan_head.rst), the scan head stage on run [r36](runs/r36_pass_queue_layout.rst)'s new layout | none yet | SIGNOFF PASS (run r37), 19 views read back; `--release` not run; 58.4% starting utilization against 53% open |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
@@ -59,8 +59,8 @@ starts that chain at a flop of the same chain whose clock lies nearer the
 port registers' mean, and run r37, that stage on r36's layout, gave SIGNOFF
 PASS with the port skew at 38.5 ps and every project check passing. The
 starting utilization, 58.4% against 53%, stays open in signoff/pending.
-Neither `--release` nor `make views` was run on r37, and release 1.4 has no
-release commit yet; r37 was built in the project's checkout on r36's
+`make views -j4` on r37 gave 19 views, each read back. `--release` was not
+run on r37, and release 1.4 has no release commit yet; r37 was built in the project's checkout on r36's
 build folder, not end to end in a fresh clone.
 
 Each release stays buildable. To rebuild it, check out its release commit and
@@ -95,7 +95,7 @@ full figures.
 | Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.59% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 90% and 100% |
 | Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 481 s at 34e4b2f (local clone), the utilization miss printed as OPEN |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 501 s at 90766b9 (local clone), the utilization miss printed as OPEN |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
