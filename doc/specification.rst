@@ -69,9 +69,9 @@ Each module is in its own file under ``rtl/``. Cell counts are estimates at
    * - substream_demux
      - core
      - 2
-     - answers substream requests, pass queue, balance FIFO pointers and
+     - answers substream requests, request queue, balance FIFO pointers and
        read arbitration
-     - 7,300 each
+     - 3,300 each
    * - substream_decoder
      - core
      - 8
@@ -1018,34 +1018,34 @@ substreams that share a read port gets a read at least every second cycle
 when both ask, which covers the worst case at both widths. At width 4 the
 port is then fully used in a burst of the longest groups in both substreams.
 
-Pass queue depth
-----------------
+Request queue depth
+-------------------
 
-The demultiplexer records each pass that asks for words in a queue and serves
-the passes in order, one at a time. A pass that asks for no word is not
-queued. A block completes only when the queue has room for the pass that
-follows it, so the queue must never be full at that point. Otherwise a slice
+The demultiplexer expands each pass into word requests, one a cycle and
+lowest substream first, and records the substream of each request in its
+request queue, a FIFO of 2-bit entries. Each arriving word goes to the
+substream at the head of the queue. A block completes only once the pass
+before it is expanded, and the expansion waits only for room in the queue, so
+the queue must have room whenever a pass is being expanded. Otherwise a slice
 that holds the bits of its next block stops, and at a block-row end, with the
 other slice's packet at the head of the link FIFO, the decoder stops for good.
 
-Let block d complete while the pass after block m is served. The words of the
-later passes have not arrived, and at least one word of the served pass is not
-yet usable, so the parse of block d used only words of passes up to m. In each
-substream, the pass after block d-1 left held[s] at most 3,647 bits, and block
-d takes at least 1 header bit or 4 component bits of them. At most 56 whole
-words a substream therefore hold no bit of blocks 0 to d, 224 in all. The
-served pass and every queued pass wait for at least one of these words, so at
-most 223 passes are queued when a block completes. The queue reports room
-from its count alone, without the entry that leaves in the same cycle, so 224
-entries would do. It has 228, one for each word that a slice can have asked
-for and not consumed (57 a substream, see `Balance FIFO depth and read
-ports`_), so it holds at most 224 passes and is never full.
+After a pass, held[s] is at most TH[s] + 63 = 3,647 bits, and it only falls
+until the next pass. A word that has not arrived has none of its 64 bits
+consumed, and at most one word of a substream is partly consumed, so at most
+56 words of a substream are asked for and not yet arrived, 224 in a slice.
+The first pass asks for exactly 224. The queue and the pass being expanded
+together never hold more than these 224 requests, so a queue of 224 entries,
+which reports room from its count alone, always has room while a pass is
+being expanded. The bound holds for any content of the words and any link
+timing. The F bound and the slice lockstep do not enter, since the link may
+stall for any time while a slice parses every block that it holds.
 
-The bound holds for any content of the words and any link timing, because the
-parse can use only words that have arrived. The F bound and the slice lockstep
-do not enter, since the link may stall for any time while a slice parses every
-block that it holds. The funnel's second word lowers the figure to 219 passes,
-55 words a substream, and the depth does not rely on it.
+A pass after the first asks for at most 13 words (1 + 4 + 4 + 4), so a
+completing block waits at most 13 cycles for the expansion. The first pass
+takes 224 cycles, but its words come in substream order and no block
+completes before the first word of substream 3 has arrived, so the first
+block waits at most 55 cycles.
 
 No other buffer between the router and the header hand-off can stop a slice
 that holds the bits of its next block. The header decoder stops only when two
@@ -1105,14 +1105,13 @@ done has its remaining words discarded.
 Cells, area and outline
 -----------------------
 
-The modules add up to about 62,000 cells at width 2, 11,500 of them in the
-two demultiplexers' pass queues. The macros need about 50
+The modules add up to about 62,000 cells at width 2, 3,400 of them in the
+two demultiplexers' request queues. The macros need about 50
 ps of hold time on every input at every corner, which can add up to 5,000
 buffers on the 1,384 macro inputs that logic drives (the balance FIFO write
 masks are constant), so the figure that counts is the placed one.
 
-The outline was sized before the pass queues were added, for 50,000 cells. At
-about 0.14 um2 a cell on average, they take about 7,000 um2. The
+The outline was planned for 50,000 cells. At about 0.14 um2 a cell on average, they take about 7,000 um2. The
 four fakeram7_256x256 macros (33.25 x 84 um) take 11,172 um2 and the four
 fakeregfile_128x64 macros (8.36 x 33.6 um) take 1,124 um2, 12,296 um2 in all.
 At 53% utilization the core area is about 36,400 um2, which at 1.6:1 is about
@@ -1121,7 +1120,9 @@ At 53% utilization the core area is about 36,400 um2, which at 1.6:1 is about
 east strips and a south band of about 67 um. Up to 5,000 hold buffers would
 add about 700 um2 and raise the utilization to about 55%. These figures are
 estimates and are replaced by the measured area at RTL freeze. The outline
-stays release 1.0's, and the pass queues add about 2,000 um2 of cells to it at synthesis.
+stays release 1.0's. Synthesis leaves buffering and sizing to placement, and
+the netlist of run r38 fills the outline to 53.48% at the floorplan, with
+11,258 um2 of cells including the scan flops.
 
 Core timing budget
 ------------------

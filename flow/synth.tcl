@@ -67,13 +67,18 @@ opt
 
 # Map logic for delay at the slow corner
 # ABC aims at 700 ps, below the 870 ps of logic and wire that a core cycle leaves, so that wires still fit.
+# Its script is the default without the buffering and sizing steps, which guess one load for every net.
+# Placement buffers and sizes from placed wire loads instead.
 setundef -zero
 set tag [dict get {LVT L RVT R SLVT SL} [lindex $vts 0]]
 set constraints [open $out/abc.constr w]
 puts $constraints "set_driving_cell BUFx4_ASAP7_75t_$tag"
 puts $constraints "set_load 3.9"
 close $constraints
-abc -D 700 -constr $out/abc.constr {*}[concat {*}[lmap lib $libraries { list -liberty $lib }]] {*}$excluded
+set script [open $out/abc.script w]
+puts $script "strash; &get -n; &fraig -x; &put; scorr; dc2; dretime; strash; &get -n; &dch -f; &nf -D 700; &put; stime -p"
+close $script
+abc -D 700 -script $out/abc.script -constr $out/abc.constr {*}[concat {*}[lmap lib $libraries { list -liberty $lib }]] {*}$excluded
 
 # Tie constants and buffer feed-through ports
 splitnets

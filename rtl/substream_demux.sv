@@ -33,26 +33,26 @@ module substream_demux #(
   // First pass: 3584 bits for every substream
   localparam logic [5:0] FIRST_PASS = 6'd56;
   localparam logic [7:0] LAST_COLUMN = 8'd239;
-  localparam int PASS_DEPTH = 228;
+  localparam int REQUEST_DEPTH = 224;
 
   logic [3:0]      bits_present;
   logic [3:0][7:0] block_count;
   logic [3:0][8:0] deficit_sum;
   logic [3:0][5:0] deficit;
   logic [9:0]      block_sum;
-  logic            pass_space;
   logic            complete;
   logic            pass_needed;
   logic [9:0]      pass_entry;
-  logic            pass_present;
-  logic [9:0]      pass_head;
-  logic            load_pass;
   logic [7:0]      column;
   logic [10:0]     row;
   logic            final_pass;
   logic [3:0][5:0] current;
   logic [3:0][5:0] remaining;
   logic            drained;
+  logic            expand;
+  logic [1:0]      next_target;
+  logic            request_space;
+  logic            request_present;
   logic            take;
   logic [1:0]      target;
   logic [3:0][5:0] write_pointer;
@@ -100,9 +100,9 @@ module substream_demux #(
   end
 
   assign block_sum = 10'(block_count[0]) + 10'(block_count[1]) + 10'(block_count[2]) + 10'(block_count[3]);
-  assign complete = &bits_present && (!block_valid || block_ready) && pass_space;
+  assign complete = &bits_present && (!block_valid || block_ready) && drained;
   assign pass_entry = {deficit_sum[3][8:6], deficit_sum[2][8:6], deficit_sum[1][8:6], deficit_sum[0][6]};
-  assign pass_needed = complete && !final_pass && pass_entry != '0;
+  assign pass_needed = complete && !final_pass;
 
   // Track the block position and the pass after block N-2
   always_ff @(posedge clk) begin
@@ -146,55 +146,61 @@ module substream_demux #(
     end
   end
 
-  // Queue the passes that wait for their words
-  // Hold a pass for each word that can be asked for and not consumed, 57 a substream. A completing
-  // block leaves at most 56 a substream to come, and the pass being served and each queued pass wait
-  // for one of them, so the queue is never full when a block completes.
-  register_fifo #(
-    .WIDTH(10),
-    .DEPTH(PASS_DEPTH)
-  ) passes (
-    .clk(clk),
-    .rst_n(rst_n),
-    .scan_en(scan_en),
-    .clear(pic_start),
-    .write_valid(pass_needed),
-    .write_ready(pass_space),
-    .write_data(pass_entry),
-    .read_valid(pass_present),
-    .read_ready(load_pass),
-    .read_data(pass_head)
-  );
-
-  // Route each arriving word to the oldest open request
-  assign take = word_valid && word_ready;
-  assign target = current[0] != '0 ? 2'd0 : current[1] != '0 ? 2'd1 : current[2] != '0 ? 2'd2 : 2'd3;
+  // Expand each pass into one word request a cycle, lowest substream first
+  // A block completes only once the pass before it is expanded. The expansion never waits,
+  // because the request queue has room for every word that can be asked for and not arrived.
+  assign next_target = current[0] != '0 ? 2'd0 : current[1] != '0 ? 2'd1 : current[2] != '0 ? 2'd2 : 2'd3;
+  assign expand = current != '0 && request_space;
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      remaining[s] = current[s] - 6'(take && target == 2'(s));
+      remaining[s] = current[s] - 6'(expand && next_target == 2'(s));
     end
   end
 
   assign drained = remaining == '0;
-  assign load_pass = drained && pass_present;
-  assign parse_done = final_pass && !word_ready && !pass_present;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current <= '0;
-      word_ready <= 1'b0;
     end else if (pic_start) begin
       current <= {4{FIRST_PASS}};
-      word_ready <= 1'b1;
-    end else if (load_pass) begin
-      current <= {3'b000, pass_head[9:7], 3'b000, pass_head[6:4], 3'b000, pass_head[3:1], 5'b00000, pass_head[0]};
-      word_ready <= 1'b1;
+    end else if (pass_needed) begin
+      current <= {3'b000, pass_entry[9:7], 3'b000, pass_entry[6:4], 3'b000, pass_entry[3:1], 5'b00000, pass_entry[0]};
     end else begin
       current <= remaining;
-      word_ready <= !drained;
     end
   end
+
+  // Queue the substream of each word asked for and not yet arrived
+  // A substream never has more than 56 whole words asked for and not consumed, and a word
+  // that has not arrived is whole, so 224 entries always have room.
+  register_fifo #(
+    .WIDTH(2),
+    .DEPTH(REQUEST_DEPTH)
+  ) requests (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .clear(pic_start),
+    .write_valid(current != '0),
+    .write_ready(request_space),
+    .write_data(next_target),
+    .read_valid(request_present),
+    .read_ready(take),
+    .read_data(target)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst_n && !pic_start && current != '0) begin
+      assert (request_space);
+    end
+  end
+
+  // Route each arriving word to the oldest request
+  assign word_ready = request_present;
+  assign take = word_valid && word_ready;
+  assign parse_done = final_pass && !request_present && current == '0;
 
   // Write the word into its substream's FIFO
   always_ff @(posedge clk) begin

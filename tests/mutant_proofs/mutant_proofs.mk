@@ -10,7 +10,7 @@ MUTANT_PROOFS_RUN := $(MUTANT_PROOFS_DIR)/prove.sh
 
 # Component decoder with its mode queue beside a mutated copy
 mutant-proof-6:
-	@$(MUTANT_PROOFS_RUN) "mutant 26 of the default draw (register_fifo.sv:36, mode queue pops without read_valid)" \
+	@$(MUTANT_PROOFS_RUN) "mutant 25 of the default draw (register_fifo.sv:36, mode queue pops without read_valid)" \
 	  $(MUTANT_PROOFS_DIR)/mutant6.sby rtl/register_fifo.sv $(MUTANT_PROOFS_DIR)/mutant6.patch \
 	  $(MUTANT_PROOFS_BUILD)/mutant6 $(MUTANT_PROOFS_TIMEOUT)
 
@@ -27,7 +27,7 @@ mutant-proof-28:
 	  $(MUTANT_PROOFS_BUILD)/mutant28 $(MUTANT_PROOFS_TIMEOUT)
 
 mutant-proof-102:
-	@$(MUTANT_PROOFS_RUN) "mutant 106 of --seed 1 (rate_control.sv:101, fullness_new kept at a picture start)" \
+	@$(MUTANT_PROOFS_RUN) "mutant 104 of --seed 1 (rate_control.sv:101, fullness_new kept at a picture start)" \
 	  $(MUTANT_PROOFS_DIR)/mutant102.sby rtl/rate_control.sv - \
 	  $(MUTANT_PROOFS_BUILD)/mutant102 $(MUTANT_PROOFS_TIMEOUT)
 

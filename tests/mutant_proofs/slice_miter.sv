@@ -129,7 +129,7 @@ module miter (
       assert (!decoder.demux.word_ready && decoder.demux.current == '0);
       assert (decoder.demux.write_pointer == decoder.demux.read_pointer);
       assert (decoder.demux.ram_read_enable == '0 && decoder.demux.macro_valid == '0 && decoder.demux.fill_valid == '0);
-      assert (decoder.demux.passes.count == '0 && !decoder.demux.block_valid);
+      assert (decoder.demux.requests.count == '0 && !decoder.demux.block_valid);
       assert (decoder.header.filled == '0 && !decoder.header.execute);
       assert (decoder.component[0].decoder.filled == '0 && !decoder.component[0].decoder.execute);
       assert (decoder.component[1].decoder.filled == '0 && !decoder.component[1].decoder.execute);
@@ -187,9 +187,9 @@ module miter (
     if (started) begin
       assert (decoder.rate.headers.count <= 3'd4);
       assert (decoder.demux.substream[0].queued.bits.count <= 2'd2);
-      assert (decoder.demux.passes.count <= 9'd228);
-      assert (decoder.demux.passes.write_pointer < 8'd228);
-      assert (decoder.demux.passes.read_pointer < 8'd228);
+      assert (decoder.demux.requests.count <= 9'd224);
+      assert (decoder.demux.requests.write_pointer < 8'd224);
+      assert (decoder.demux.requests.read_pointer < 8'd224);
       assert (decoder.rate.qp_count <= 4'd8);
       assert (decoder.component[0].decoder.component.groups.count <= 4'd8);
       assert (decoder.component[1].decoder.component.groups.count <= 4'd8);
