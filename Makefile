@@ -88,6 +88,7 @@ bench: $(BENCH_DIR)/bench
 # Project checks
 include tests/meta.mk
 include tests/tall.mk
+include tests/expand_wait.mk
 include tests/resets.mk
 include tests/xcheck.mk
 include tests/width4.mk
@@ -120,7 +121,7 @@ signoff: $(SIGNOFF_INPUTS)
 # The sign-off checks that need no layout (CI_CHECKS), the flow through placement (without the SLVT rule and with
 # global placement neither timing nor routability driven, CI_PLACE) with its own checks, and the metastability run
 # at both grades go side by side: 4 cores for the checks, 8 for placement and 3 for the metastability run,
-# which the mutant proofs follow on one core.
+# which the mutant proofs on one core and the expansion wait run and its fault follow.
 # Placement at eight threads gave the slack and cell count of four in half the time (runs r08). The thread
 # count is part of each stage's inputs, so the floorplan check runs at the same count, or it would place again.
 CI_CHECKS ?= lock,design,bench,mutants,coverage
@@ -143,3 +144,4 @@ ci-flow:
 ci-meta:
 	$(MAKE) meta
 	$(MAKE) mutant-proofs
+	$(MAKE) expand_wait EXPAND_WAIT_THREADS=2

@@ -522,10 +522,12 @@ A slice could stop for good at the end of a block row on a conforming
 picture, mostly at low bits per block. The substream demultiplexer queued the
 passes that wait for their words in eight entries and stopped taking blocks
 while they were full, so a slice whose next words lay behind the other
-slice's packet on the link could not finish its row. The queue has 228
-entries, above the bound of 224 queued passes that the *vdcm_decoder
-specification*, section *Pass queue depth*, derives, so a slice never stops
-on a full queue.
+slice's packet on the link could not finish its row. The demultiplexer now
+expands each pass into word requests, one a cycle, and queues the substream
+of each request in 224 entries, the number of words that a slice can have
+asked for and not received. The *vdcm_decoder specification*, section
+*Request queue depth*, derives the bound, so a slice never stops while it
+holds the bits of its next block.
 
 link_ready fell at the link edge at which the link domain enters reset, so
 a word could transfer at that edge and be lost. link_ready is 0 from one link

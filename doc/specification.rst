@@ -115,7 +115,7 @@ Each module is in its own file under ``rtl/``. Cell counts are estimates at
      - small flop FIFO between pipeline stages
      - in its parent
 
-The sum is about 50,000 cells. Macros, synchronizers, clock gates and the
+The sum is about 54,000 cells. Macros, synchronizers, clock gates and the
 forwarded clock inverters are placed only inside their wrappers:
 
 .. list-table::
@@ -1105,8 +1105,8 @@ done has its remaining words discarded.
 Cells, area and outline
 -----------------------
 
-The modules add up to about 62,000 cells at width 2, 3,400 of them in the
-two demultiplexers' request queues. The macros need about 50
+Synthesis gives 62,145 cells at width 2 (run r38), about 3,400 of them in
+the two demultiplexers' request queues. The macros need about 50
 ps of hold time on every input at every corner, which can add up to 5,000
 buffers on the 1,384 macro inputs that logic drives (the balance FIFO write
 masks are constant), so the figure that counts is the placed one.
@@ -1122,7 +1122,9 @@ add about 700 um2 and raise the utilization to about 55%. These figures are
 estimates and are replaced by the measured area at RTL freeze. The outline
 stays release 1.0's. Synthesis leaves buffering and sizing to placement, and
 the netlist of run r38 fills the outline to 53.48% at the floorplan, with
-11,258 um2 of cells including the scan flops.
+11,258 um2 of cells including the scan flops. The starting utilization counts
+this netlist before placement buffers it. Placement of run r38 adds about
+600 um2 of buffers and ends at 55%.
 
 Core timing budget
 ------------------

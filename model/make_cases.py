@@ -7,8 +7,10 @@ import random
 import sys
 import time
 
-from vdcm_encoder import Profile, block_bits, generate_picture
-from vdcm_model import BLOCKS_PER_ROW, MODE_NAMES, MPPF, TRANSFORM, DecodeStats, decode_picture
+from vdcm_encoder import (Profile, block_bits, draw_block, fallback_block, generate_picture, interleave,
+                          slice_words)
+from vdcm_model import (BLOCKS_PER_ROW, BP, FULLNESS_HIGH, FULLNESS_LOW, MAX_WIDTH, MODE_NAMES, MPPF, SLICES,
+                        TRANSFORM, DecodeStats, decode_picture)
 
 WORKLOAD = Profile(mode_weights=(0.45, 0.35, 0.10, 0.10), y_share=0.4, jitter=0.2)
 MIXED = Profile(mode_weights=(0.25, 0.25, 0.25, 0.25), y_share=0.4, jitter=0.4, burst=0.08,
@@ -25,13 +27,25 @@ ROW_END_OVER = Profile(mode_weights=(1.0, 0.0, 0.0, 0.0), y_share=0.4, max_width
                        swing=245, swing_blocks=1080 * BLOCKS_PER_ROW)
 ROW_END_BANDS = ((-380, -340), (230, 260))
 
-# Name, seed, pictures as (rows, bits per block, profile or one profile for each slice)
+# Runs of BP blocks with every group width 12 (738 bits), each run started once it fits under the F bound,
+# with light blocks between runs that take F back to its floor. At 64 bits a block the link stays ahead of
+# the decoders, so a run starts with full balance FIFOs, and each block after a heavy one is parsed before
+# the heavy block's pass of 11 to 13 words is expanded.
+HEAVY_BITS = 738
+HEAVY_RUN = 3
+HEAVY_FLOOR = -1010
+HEAVY_FIRST_BLOCK = 24
+HEAVY_RUNS_MIN = 5
+HEAVY_LIGHT = Profile(mode_weights=(0.5, 0.2, 0.2, 0.1), y_share=0.4, jitter=0.3, gain=2)
+
+# Name, seed, pictures as (rows, bits per block, profile, one profile for each slice or "heavy_runs")
 CASES = (
     ("workload", 11, ((4, 128, WORKLOAD),)),
     ("mixed", 12, ((2, 128, MIXED), (1, 192, MIXED))),
     ("short", 13, ((1, 128, SHORT),) * 4),
     ("fallback", 14, ((1, 96, FALLBACK),)),
     ("row_end", 16, ((4, 45, (ROW_END_UNDER, ROW_END_OVER)),)),
+    ("expand_wait", 17, ((2, 64, "heavy_runs"),)),
 )
 
 # Cases too large to keep in the repository, written only when named and only outside tests/cases
@@ -39,6 +53,60 @@ CASES = (
 LARGE_CASES = (
     ("tall", 15, ((513, 64, WORKLOAD), (1, 128, SHORT))),
 )
+
+
+def heavy_block(rng):
+    components = tuple(tuple((MAX_WIDTH, tuple(rng.randint(-2048, 2047) for _ in range(4)))
+                             for _ in range(4))
+                       for _ in range(3))
+    return BP, tuple(rng.randrange(16) for _ in range(4)), components
+
+
+def heavy(block):
+    mode, _, components = block
+    return mode == BP and all(width == MAX_WIDTH for groups in components for width, _ in groups)
+
+
+def heavy_run_slice(rng, rows, bits_per_block):
+    blocks = []
+    fullness = 0
+    run = 0
+    for n in range(rows * BLOCKS_PER_ROW):
+        # Start a run once all of it fits under the F bound
+        if run == 0 and n >= HEAVY_FIRST_BLOCK \
+                and fullness + HEAVY_RUN * (HEAVY_BITS - bits_per_block) <= FULLNESS_HIGH:
+            run = HEAVY_RUN
+        if run:
+            block = heavy_block(rng)
+            run -= 1
+        else:
+            # Draw a light block, or take the encoder's shortest or longest one
+            for _ in range(8):
+                block = draw_block(rng, HEAVY_LIGHT, bits_per_block, fullness - HEAVY_FLOOR)
+                if FULLNESS_LOW <= fullness + sum(block_bits(block)) - bits_per_block <= FULLNESS_HIGH:
+                    break
+            else:
+                block = fallback_block(rng, fullness - HEAVY_FLOOR)
+        fullness += sum(block_bits(block)) - bits_per_block
+        if not FULLNESS_LOW <= fullness <= FULLNESS_HIGH:
+            raise RuntimeError("heavy runs lost control of fullness (%d)" % fullness)
+        blocks.append(block)
+    return blocks
+
+
+def heavy_run_picture(rng, rows, bits_per_block):
+    syntax = [heavy_run_slice(rng, rows, bits_per_block) for _ in range(SLICES)]
+    return interleave([slice_words(blocks) for blocks in syntax]), syntax
+
+
+def heavy_runs(syntax):
+    # Count the runs of HEAVY_RUN heavy blocks in each slice
+    counts = []
+    for blocks in syntax:
+        flags = [heavy(block) for block in blocks]
+        counts.append(sum(1 for n in range(len(flags) - HEAVY_RUN + 1)
+                          if all(flags[n:n + HEAVY_RUN]) and (n == 0 or not flags[n - 1])))
+    return counts
 
 
 def row_end_fullness(syntax, bits_per_block):
@@ -55,7 +123,7 @@ def row_end_fullness(syntax, bits_per_block):
     return ends
 
 
-def check_contents(name, stats, row_ends):
+def check_contents(name, stats, row_ends, run_counts):
     problems = []
     if name == "mixed":
         if stats.qp_min > 0 or stats.qp_max < 15:
@@ -79,6 +147,11 @@ def check_contents(name, stats, row_ends):
                 if not all(low <= fullness <= high for fullness in ends[slice_index]):
                     problems.append("slice %d ends its block rows at F %s, outside %d to %d"
                                     % (slice_index, ends[slice_index], low, high))
+    if name == "expand_wait":
+        for counts in run_counts:
+            if min(counts) < HEAVY_RUNS_MIN:
+                problems.append("runs of %d heavy blocks %s, fewer than %d in a slice"
+                                % (HEAVY_RUN, counts, HEAVY_RUNS_MIN))
     if problems:
         raise RuntimeError("case %s: %s" % (name, ", ".join(problems)))
 
@@ -97,10 +170,17 @@ def make_case(name, seed, pictures, directory):
     lane_lines = []
     picture_lines = []
     row_ends = []
+    run_counts = []
 
     for index, (rows, bits_per_block, profile) in enumerate(pictures):
         print("  picture %d: %d rows at %d bits per block" % (index, rows, bits_per_block))
-        link, syntax = generate_picture(rng, rows, bits_per_block, profile)
+        if profile == "heavy_runs":
+            link, syntax = heavy_run_picture(rng, rows, bits_per_block)
+            run_counts.append(heavy_runs(syntax))
+            print("  runs of %d heavy blocks: %s in slices 0 and 1"
+                  % (HEAVY_RUN, " and ".join(str(count) for count in run_counts[-1])))
+        else:
+            link, syntax = generate_picture(rng, rows, bits_per_block, profile)
 
         # Decode the stream and require the drawn syntax back
         entries, decoded = decode_picture(link, rows, bits_per_block, stats)
@@ -113,7 +193,7 @@ def make_case(name, seed, pictures, directory):
         link_lines.extend("%d%016x" % (k == 0, word) for k, word in enumerate(link))
         lane_lines.extend("%030x" % entry for entry in entries)
 
-    check_contents(name, stats, row_ends)
+    check_contents(name, stats, row_ends, run_counts)
     os.makedirs(directory, exist_ok=True)
     title = "// Generated by model/make_cases.py for case %s (seed %d)" % (name, seed)
     size = write_lines(os.path.join(directory, "link.hex"), title, link_lines)

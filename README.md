@@ -107,30 +107,14 @@ layout (r37) that part is 0.82 mW in each grade, and the power with it is
 ## Open items
 
 signoff/pending holds the row mutant_survivors, which release 1.0 left open
-and which follows the draws of the current RTL. The default draw catches 27
-of 30 mutants and all 20 in control logic. Its mutant 26 is proved equivalent
-by `make mutant-proofs`, and mutant 28 (raster_row bit 9) is caught only by
-`make tall`, a run of about 50 s kept out of the bench's run list. Mutant 0
-lets one slot of the pass queue load without a push. It is equivalent by an
-argument, not a proof: such a load reaches a queued pass only when the queue
-is full, and the specification's section *Pass queue depth* bounds the queue
-at 224 passes of its 228 entries. The `--seed 1` draw catches 27 of 30 and
-19 of 20. Its survivors 27, 28 and 106 are proved by `make mutant-proofs`, 28
-under the demultiplexer's credit loop and 27 and 106 under picture-start
-conditions argued from the RTL. Its survivor 30 lets the header substream win
-every contested read of its balance FIFO macro. It is neither caught nor
-proved, because it changes only the cycle in which such a word is read, and
-only the timing of the ports could show it.
-
-A row floorplan_utilization records a miss of release 1.4's RTL. The
-floorplan check, which CI runs, holds the starting utilization to the
-requirements' 53% +/- 0.5, and the pass queues' 11,500 cells fill release
-1.0's fixed outline to 58.39%. The locked die area and the drop-in check keep
-that outline, so the two targets cannot both hold for this RTL. The check
-still measures the utilization and prints the miss, as OPEN, because its key
-is a row of signoff/pending; it fails on any miss that has no row, and on a
-row whose target is met, so CI passes with this one miss listed and fails on
-any other. Without the row the check fails on run r36's placement.
+and which follows the draws of the current RTL. The default draw catches 28
+of 30 mutants and all 20 in control logic. Its mutant 25 is proved
+equivalent by `make mutant-proofs`, and mutant 26 (raster_row bit 9) is
+caught only by `make tall`, a run of about 110 s kept out of the bench's run
+list. The `--seed 1` draw catches 28 of 30 and 19 of 20, and `make
+mutant-proofs` proves its survivors 27, 28 and 104, 28 under the
+demultiplexer's credit loop and 27 and 104 under picture-start conditions
+argued from the RTL.
 
 A second row, power_macro_bus_pins, is a fault of the sign-off command: its
 power check counts no internal power on the macros' address and data pins,
@@ -162,7 +146,7 @@ by side: the sign-off checks that need no layout (lock, design, bench, mutants
 and coverage), the flow through placement with its early sign-off and
 floorplan check (which passes a miss only while signoff/pending lists it, and
 prints it as OPEN), and the metastability run at both grades (clk_core at
-1.176 ns and 1.0 ns) followed by the mutant proofs.
+1.176 ns and 1.0 ns) followed by the mutant proofs and the expansion wait run.
 
 `make signoff` synthesizes rtl/, runs the flow from the floorplan to the
 final stage, then the whole sign-off and the project's checks. Each stage is
@@ -173,7 +157,11 @@ sign-off's workload power by macro pin, clock, unit and threshold voltage in
 both grades, and `make power-stage` estimates it before detailed routing.
 `make bench`, `checks`, `meta`, `xcheck`, `scan_shift` and `tall` run the
 tests one at a time, and each check has a fault target that must fail on a
-damaged copy. The build goes to `build/`, which may be a link, and nothing
+damaged copy. The bench's row_end run also decodes the expand_wait picture,
+in which blocks must wait for the demultiplexer to expand the pass before
+them. `make expand_wait` runs that picture alone with a monitor that counts
+the waits and the fullest request queue, fails unless both occur, and then
+fails a copy on which a block completes without waiting. The build goes to `build/`, which may be a link, and nothing
 under it is committed.
 
 ## Documents
