@@ -588,6 +588,16 @@ empty HOME on the project's machine.
      - 501 s
      - ``.ci/run`` with an empty HOME, beside ``make views``: every job
        passes, the utilization miss printed as OPEN
+   * - 34858cb
+     - landing CI
+     - 502 s
+     - release 1.4's records on r37
+   * - 7968d4c
+     - local clone
+     - 668 s
+     - ``.ci/run`` with an empty HOME at the lowest priority, beside r38's
+       route: every job passes, and the floorplan check reads 53.48%
+       starting utilization with no pending row
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's
