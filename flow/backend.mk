@@ -5,7 +5,7 @@ export ROUTE_THREADS ?= 8
 export DETAIL_ROUTE_THREADS ?= 14
 KLAYOUT_VERSION := $(shell klayout -v 2>/dev/null)
 
-.PHONY: cts grt route hold-vt scan-head finish
+.PHONY: cts grt route hold-vt scan-head clock-trim finish
 
 # Clock trees, timing repair at both corners
 # clk_core's skew target under placement estimates, 25 ps under the limit for what routing adds
@@ -109,8 +109,24 @@ $(BUILD_DIR)/5_7_scan_head.odb: $(BUILD_DIR)/scan_head.stamp
 
 scan-head: $(BUILD_DIR)/5_7_scan_head.odb
 
-# The routed database to finish, the scan head stage's unless FINISH_DB names another
-FINISH_DB ?= $(BUILD_DIR)/5_7_scan_head.odb
+# Clock trim (5_8_clock_trim): threshold swaps on clock drivers, no wire moved
+# A driver of a clock pin over TRIM_SLEW_PS at TT goes to SLVT, and the drivers of clk_px sinks more
+# than TRIM_PX_SKEW_PS ahead of the domain's latest go to RVT, then LVT (flow/clock_trim.tcl).
+TRIM_SLEW_PS ?= 57
+TRIM_PX_SKEW_PS ?= 77
+$(BUILD_DIR)/clock_trim.stamp: $(BUILD_DIR)/5_7_scan_head.odb FORCE
+	$(call stamp,$@,$(BUILD_DIR)/5_7_scan_head.odb $(BUILD_DIR)/5_7_scan_head.spef $(BUILD_DIR)/5_7_scan_head.sdc flow/clock_trim.tcl,TRIM_SLEW_PS=$(TRIM_SLEW_PS) TRIM_PX_SKEW_PS=$(TRIM_PX_SKEW_PS) NUM_THREADS=$(NUM_THREADS) $(OPENROAD_VERSION))
+
+$(BUILD_DIR)/5_8_clock_trim.odb: $(BUILD_DIR)/clock_trim.stamp
+	@rm -f $(BUILD_DIR)/5_8_clock_trim_slew.odb
+	$(call eco_session,TRIM_CORNER=TT TRIM_SLEW_PS=$(TRIM_SLEW_PS),flow/clock_trim.tcl,$(BUILD_DIR)/clock_trim_TT.log,1800)
+	$(call eco_session,TRIM_CORNER=SS TRIM_PX_SKEW_PS=$(TRIM_PX_SKEW_PS),flow/clock_trim.tcl,$(BUILD_DIR)/clock_trim_SS.log,1800)
+	@cat $(BUILD_DIR)/5_8_clock_trim_TT.txt $(BUILD_DIR)/5_8_clock_trim_SS.txt
+
+clock-trim: $(BUILD_DIR)/5_8_clock_trim.odb
+
+# The routed database to finish, the clock trim stage's unless FINISH_DB names another
+FINISH_DB ?= $(BUILD_DIR)/5_8_clock_trim.odb
 export FINISH_DB
 $(BUILD_DIR)/finish.stamp: $(FINISH_DB) FORCE
 	$(call stamp,$@,$(FINISH_DB) $(SDC_FILES) flow/finish.tcl flow/final_timing.tcl flow/gds.py,$(OPENROAD_VERSION) $(KLAYOUT_VERSION))
