@@ -398,3 +398,21 @@ was shown with a failing case, and the plan was changed for each. Runs r33, r34 
        cover.
      - ``make mutant-proofs`` in CI, mutant scores of the sign-off run
      - draws read again on the new RTL: 28 of 30 (default) and 28 of 30 (seed 1); make mutant-proofs proves 6, 27, 28 and 102
+   * - DR-25
+     - The request queue lets a block complete only once the pass before
+       it is expanded. Without that condition a block that completes early
+       overwrites the pass being expanded, requests are lost and later words
+       go to the wrong substream. No bench run reached the case: a monitor
+       counted no cycle in which a block waited for the expansion, and a
+       copy of the RTL without the condition passed the workload, stalls,
+       row_end, mixed and fallback runs. The queue's last entry was reached
+       only in the first pass.
+     - minor
+     - The expand_wait picture (runs of three 738-bit BP blocks from full
+       balance FIFOs, and the link held 240 cycles after its start word)
+       rides in the bench's row_end run. ``make expand_wait`` runs it with
+       the monitor, fails unless a block waits and a request queue fills,
+       and fails a copy without the condition.
+     - ``make expand_wait`` in CI, the row_end run of the bench
+     - passed: 122 and 115 cycles of waiting in 21 blocks a slice, queue
+       peaks 223 and 224; the copy fails on a lane mismatch at entry 774

@@ -513,10 +513,11 @@ Release 1.4
 ===========
 
 Release 1.4 mends two faults of release 1.3's RTL and is a new layout of the
-whole block, built by the flow from its RTL. Its layout, run r37, passed the
-sign-off; its starting utilization is 58.4% against the 53% at which the
-outline was sized, which stays open. The figures elsewhere in these notes
-are release 1.3's unless a section names release 1.4.
+whole block, built by the flow from its RTL. Its layout, run r38, passed the
+sign-off at 53.48% starting utilization in release 1.0's outline. It met
+setup by 57.1 ps at 1.0 GHz and 233.1 ps at 850 MHz, and drew 87.08 mW in
+``func_1g`` and 82.78 mW in ``func`` on the workload. The figures elsewhere
+in these notes are release 1.3's unless a section names release 1.4.
 
 A slice could stop for good at the end of a block row on a conforming
 picture, mostly at low bits per block. The substream demultiplexer queued the

@@ -369,6 +369,15 @@ Table
      - 0
      - 0 (sign-off and router)
      - 88.52 mW in func_1g, 84.02 mW in func; 81,683 placed cells; 58.4% starting utilization
+   * - r38
+     - c163761
+     - new layout of release 1.4 with the request queue (224 entries of 2 bits in each demultiplexer) and synthesis without ABC's buffering (RTL and synthesis of 7968d4c), whole flow in an empty build folder; the first make signoff (de6a9ad) failed clocks on clock slew at TT (62.2 ps on four pins of one gate) and the project's clock tree check on clk_px skew (80.8 ps); the new clock trim stage swapped three clock drivers' thresholds, and make signoff at c163761 gave SIGNOFF PASS, 29 passed, with every project check passing (runs/r38_request_queue.rst)
+     - +57.1
+     - 0.0
+     - +11.0
+     - 0
+     - 0 (sign-off and router)
+     - 87.08 mW in func_1g, 82.78 mW in func; 73,496 placed cells; 53.48% starting utilization
 
 Releases
 --------
@@ -438,8 +447,14 @@ chain-start register in ``func_1g`` at FF (52.1 ps against 50 ps), and the
 floorplan check missed the 53% starting utilization at 58.39%. r37 runs the
 flow's new scan head stage on r36's routed layout: chain 0 starts at a flop
 of the same chain whose clock lies 25.6 ps earlier, and the port skew reads
-38.5 ps. Its sign-off passed (SIGNOFF PASS, 29 checks), so release 1.4 is signed off on r37, and ``make views`` gave 19 views, each read back; ``--release`` was not run. The utilization miss stays open in
-signoff/pending.
+38.5 ps. Its sign-off passed (SIGNOFF PASS, 29 checks), but the outline
+stood at 58.39% starting utilization against 53%. r38 replaces the pass
+queue with a queue of 2-bit word requests of the exact bound and leaves
+ABC's buffering to placement, which brings the starting utilization to
+53.48%, and lays the block out again. A new clock trim stage mends the clock
+slew and clk_px skew that its first sign-off found by threshold swaps, and
+its second sign-off passed with every project check, so release 1.4 is
+signed off on r38.
 
 Release figures
 ---------------

@@ -4,17 +4,17 @@ vdcm_decoder is the display stream decoder of a 4K 240 Hz monitor timing
 controller. It decodes a compressed picture from a 64-bit valid/ready link
 port as two slices of 1,920 pixels and sends 30-bit RGB pixels to the TX PHY
 on four lanes with forwarded clocks. It is one flat ASAP7 block of about
-70,000 cells and eight SRAM macros, with clk_core at 850 MHz or, from release
+73,000 cells and eight SRAM macros, with clk_core at 850 MHz or, from release
 1.1, at 1.0 GHz, taken from SystemVerilog to GDS by the project's own Yosys
 and OpenROAD scripts. The coding follows the structure of VESA VDC-M, but the
 decoder is not claimed to conform to VDC-M. The
 [vdcm_decoder specification](doc/specification.rst) defines every code and
 rule that it decodes.
 
-<img src="runs/r35_route.png" width="450" alt="Routed layout of run r35">
+<img src="runs/r38_route.png" width="450" alt="Routed layout of run r38">
 
-*Run r35, release 1.3's routed layout on M3 to M7, with the line buffer macros
-along the north edge and the balance FIFO macros along the south edge.*
+*Run r38, release 1.4's routed layout, with the line buffer macros along the
+north edge and the balance FIFO macros along the south edge.*
 
 ## Status
 
@@ -24,7 +24,7 @@ along the north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
-| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r37](runs/r37_scan_head.rst), the scan head stage on run [r36](runs/r36_pass_queue_layout.rst)'s new layout | none yet | SIGNOFF PASS (run r37), 19 views read back; `--release` not run; 58.4% starting utilization against 53% open |
+| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r38](runs/r38_request_queue.rst), a new layout at 53.48% starting utilization (first laid out as runs [r36](runs/r36_pass_queue_layout.rst) and [r37](runs/r37_scan_head.rst) at 58.4%) | none yet | SIGNOFF PASS (run r38), 19 views read back |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
@@ -43,25 +43,29 @@ ECO and the sign-off at the release commit 2455fb0 in a fresh clone, and
 (flow/base.mk, flow/functional_eco.mk) and scripts stay in the tree, and
 run at 2455fb0.
 
-Release 1.4 mends two faults of release 1.3's RTL. The demultiplexer's pass
-queue had eight entries, so a slice could stop for good at a block-row end
-on a conforming picture. It holds 228 passes, and the specification's
-section *Pass queue depth* derives the bound. link_ready fell at the edge at
-which the link domain enters reset, so a word could transfer there and be
-lost, and it is cleared one link edge earlier. The queue adds about 11,500
-cells, so run r36 is a new layout of the whole block in release 1.0's
-outline. It met setup, hold, routing, power and the project's clock, lane,
-SLVT, layer, scan shift, reset and drop-in checks. Its sign-off failed on
-the port skew of one scan chain's first register in `func_1g` at FF (52.1 ps
-against 50 ps). The flow's scan head stage (flow/scan_head_pick.tcl,
-flow/eco_scan_head.tcl, stage 5_7_scan_head after the hold threshold stage)
-starts that chain at a flop of the same chain whose clock lies nearer the
-port registers' mean, and run r37, that stage on r36's layout, gave SIGNOFF
-PASS with the port skew at 38.5 ps and every project check passing. The
-starting utilization, 58.4% against 53%, stays open in signoff/pending.
-`make views -j4` on r37 gave 19 views, each read back. `--release` was not
-run on r37, and release 1.4 has no release commit yet; r37 was built in the project's checkout on r36's
-build folder, not end to end in a fresh clone.
+Release 1.4 mends two faults of release 1.3's RTL. The demultiplexer queued
+waiting passes in eight entries, so a slice could stop for good at a
+block-row end on a conforming picture. It now expands each pass into word
+requests and queues their substreams in 224 entries, the bound that the
+specification's section *Request queue depth* derives. link_ready fell at
+the edge at which the link domain enters reset, so a word could transfer
+there and be lost, and it is cleared one link edge earlier. Release 1.4 is a
+new layout of the whole block in release 1.0's outline. Its first layout (run
+r36 and the scan head stage on it, run r37) used a queue of 228 10-bit
+passes, passed the sign-off and filled the outline to 58.4%, against the 53%
+starting utilization at which it was sized. Run r38 lays out the request
+queue with synthesis leaving buffering to placement, at 53.48%.
+Its first sign-off failed only on the clock slew at TT of four pins behind
+one clock gate (62.2 ps against 60 ps), and the project's clock tree check
+on clk_px skew (80.8 ps against 80 ps). The flow's clock trim stage
+(flow/clock_trim.tcl, stage 5_8_clock_trim after the scan head stage) mends
+both by threshold swaps that move no wire, and the second sign-off gave
+SIGNOFF PASS with every project check passing. Placement buffers the netlist
+to 55%, about 600 um2 above the starting figure. The starting utilization
+meets the floorplan check's 53% +/- 0.5 by about 9 um2, so an RTL change
+that adds cells can miss it. `make views -j4` on r38 gave 19 views, each
+read back. r38 was built in the project's checkout, not end to end in a
+fresh clone, so release 1.4 has no release commit yet.
 
 Each release stays buildable. To rebuild it, check out its release commit and
 run `make signoff`.
@@ -74,35 +78,35 @@ hold figures are the worst of SS and FF. Macro paths, power and IR drop rest
 on typical-only SRAM views and are estimates. [Runs](runs/index.rst) gives the
 full figures.
 
-| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) | Release 1.4 (r37) |
+| Target | Specification | Release 1.0 (r22) | Release 1.1 (r30) | Release 1.2 (r32) | Release 1.3 (r35) | Release 1.4 (r38) |
 |---|---|---|---|---|---|---|
 | Sign-off | SIGNOFF PASS in every mode | PASS in `func` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift` | PASS in `func`, `func_1g` and `shift`, frozen check included | PASS in `func`, `func_1g` and `shift` (29 checks) |
-| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +165.1 ps in `func`, +28.4 ps in `func_1g` |
-| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +9.1 ps at FF |
+| clk_core setup | 0 ps slack | +110.2 ps | +236.8 ps in `func`, +60.8 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +243.5 ps in `func`, +67.5 ps in `func_1g` | +233.1 ps in `func`, +57.1 ps in `func_1g` |
+| Hold | 0 ps slack | +3.6 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +12.0 ps at FF | +11.0 ps at FF |
 | Pixel rate at the lanes | 2.09 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s | 2.2002 Gpixel/s |
-| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps | setup 169.6 ps, hold 125.3 ps | setup 164.4 ps, hold 124.1 ps |
-| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps | 3.3 ps | 7.1 ps |
-| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 74.8 ps, others 50.1 ps at most |
-| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps | 335.3 ps and 151.1 ps |
-| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps | 57.9 ps |
-| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% | 20.02% |
-| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) | release 1.0's, at 58.4% starting utilization, a miss of the floorplan check (53% +/- 0.5) |
+| Lane window (check) | 700 ps each side of tx_clk at the pins | setup 164.6 ps, hold 126.7 ps | setup 163.6 ps, hold 124.5 ps | setup 169.6 ps, hold 125.3 ps | setup 169.6 ps, hold 125.3 ps | setup 145.4 ps, hold 116.0 ps |
+| Forwarded clock spread (check) | 100 ps | 6.9 ps | 5.5 ps | 3.3 ps | 3.3 ps | 7.0 ps |
+| Skew (check) | 80 ps per domain | clk_core 69.5 ps, others 36.9 ps at most | clk_core 76.8 ps, others 38.7 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 70.1 ps, others 39.6 ps at most | clk_core 73.8 ps, clk_px 73.0 ps, others 14.4 ps at most |
+| Insertion delay (check) | 350 ps on clk_core and clk_px | 345.6 ps and 167.9 ps | 326.6 ps and 149.6 ps | 323.0 ps and 144.9 ps | 323.0 ps and 144.9 ps | 327.7 ps and 185.8 ps |
+| Clock slew at TT | 60 ps | 55.0 ps | 53.9 ps | 54.1 ps | 54.1 ps | 54.1 ps |
+| SLVT share (check) | 35% of cells | 8.50% | 21.53% | 22.47% | 22.46% | 23.39% |
+| Outline | 1.6:1 at 53% starting utilization | 270.9 x 169.6 um at 52.99% | release 1.0's (drop-in check) | release 1.0's, fixed in the floorplan (drop-in check) | release 1.2's, unchanged by the ECO (drop-in check) | release 1.0's, at 53.48% starting utilization (floorplan check) |
 | Routing and M7 reservation | M2 to M7, a third of the M7 tracks free | 0 violations, none of 1,408 reserved tracks used | the same | the same | the same | 0 violations, none of 1,408 reserved tracks used |
 | DRC and LVS | no error beyond a stock block's | pass, the deck ran on 96 of 476 windows | pass | pass | pass | pass |
-| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.32%, judged in `func_1g` |
-| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 84.01 mW in `func`, 88.52 mW in `func_1g` |
-| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 | 81,683 |
-| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.59% |
-| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 90% and 100% |
+| Static IR drop | 2.5% per rail | 1.43% | 1.70%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.40%, judged in `func_1g` | 1.22%, judged in `func_1g` |
+| Workload power at TT | from release 1.2, at most 87.5 mW in `func` and 94.0 mW in `func_1g` | 92.55 mW | 97.26 mW in `func`, 104.45 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 80.07 mW in `func`, 84.02 mW in `func_1g` | 82.78 mW in `func`, 87.08 mW in `func_1g` |
+| Placed cells | about 50,000 planned, at most 150,000 | 67,851 | 70,289 | 69,937 | 69,956 | 73,496 |
+| Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.60% |
+| Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100% |
 | Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 501 s at 90766b9 (local clone), the utilization miss printed as OPEN |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 668 s at 7968d4c (local clone, beside r38's route) |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
 counts no power on the macros' address and data pins (see Open items), and
 with that 0.78 mW added the power is 80.85 and 84.80 mW. On release 1.4's
-layout (r37) that part is 0.82 mW in each grade, and the power with it is
-84.83 mW in `func` and 89.33 mW in `func_1g`.
+layout (r38) that part is 0.82 mW in each grade, and the power with it is
+83.59 mW in `func` and 87.90 mW in `func_1g`.
 
 ## Open items
 
