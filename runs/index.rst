@@ -453,8 +453,8 @@ queue with a queue of 2-bit word requests of the exact bound and leaves
 ABC's buffering to placement, which brings the starting utilization to
 53.48%, and lays the block out again. A new clock trim stage mends the clock
 slew and clk_px skew that its first sign-off found by threshold swaps, and
-its second sign-off passed with every project check, so release 1.4 is
-signed off on r38.
+its second sign-off passed with every project check, and ``--release``
+passed too (30 checks), so release 1.4 is signed off on r38.
 
 Release figures
 ---------------
@@ -613,6 +613,13 @@ empty HOME on the project's machine.
      - ``.ci/run`` with an empty HOME at the lowest priority, beside r38's
        route: every job passes, and the floorplan check reads 53.48%
        starting utilization with no pending row
+   * - 122ab95
+     - local clone
+     - 1,216 s
+     - ``.ci/run`` with an empty HOME at lower priority, beside r38's
+       ``--release`` sign-off: every job passes, the expansion wait run and
+       its fault included; over the 20-minute target on a shared machine,
+       not measured alone
 
 Neither the early run, which judges constraints and taps, nor the floorplan
 and scan check judges what those two placement modes change, and the flow's

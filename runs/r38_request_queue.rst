@@ -137,6 +137,9 @@ data pins; the 'tool:' row power_macro_bus_pins stays. With that part the
 power is 87.90 and 83.59 mW (targets 94.0 and 87.5 mW).
 
 ``make views -j4`` at c163761 on r38's layout ended ``views: PASS, 19 views
-in build/vdcm_decoder/views, each read back``. Not run: a rebuild end to end
+in build/vdcm_decoder/views, each read back``, and ``signoff run
+signoff/vdcm_decoder.toml --release --out build/signoff/release14`` on the
+same layout ended ``SIGNOFF PASS vdcm_decoder: 30 passed; not applicable:
+frozen, antenna, rebuilt, levels``. Not run: a rebuild end to end
 in a fresh clone, so release 1.4 has no release commit yet. r38 was built
 in the project's checkout.

@@ -24,7 +24,7 @@ north edge and the balance FIFO macros along the south edge.*
 | 1.1 | 1.0 GHz (`func_1g`) and 850 MHz (`func`) | run [r30](runs/r30_hold_margin_stage.rst) | bb75671 | signed off |
 | 1.2 | as release 1.1, 10% less power | run [r32](runs/r32_balance_fifo_clock_gates.rst) | 9868b8a | signed off |
 | 1.3 | as release 1.2, an UPDATE with out-of-range values refused (FLAGS bit 1) | run [r35](runs/r35_release_1_3_one_commit.rst), an ECO on release 1.2's layout, first built as run [r34](runs/r34_functional_eco.rst) | 2455fb0 | signed off |
-| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r38](runs/r38_request_queue.rst), a new layout at 53.48% starting utilization (first laid out as runs [r36](runs/r36_pass_queue_layout.rst) and [r37](runs/r37_scan_head.rst) at 58.4%) | none yet | SIGNOFF PASS (run r38), 19 views read back |
+| 1.4 | as release 1.3, with a slice hang at block-row ends and a link transfer at the link domain's reset edge mended | run [r38](runs/r38_request_queue.rst), a new layout at 53.48% starting utilization (first laid out as runs [r36](runs/r36_pass_queue_layout.rst) and [r37](runs/r37_scan_head.rst) at 58.4%) | none yet | SIGNOFF PASS (run r38), 30 checks with `--release`, 19 views read back |
 
 Releases 1.1 and 1.2 are each one layout signed off in both grades, with
 release 1.0's outline, pins and M7 reservation. Release 1.2 gates the balance
@@ -63,8 +63,8 @@ both by threshold swaps that move no wire, and the second sign-off gave
 SIGNOFF PASS with every project check passing. Placement buffers the netlist
 to 55%, about 600 um2 above the starting figure. The starting utilization
 meets the floorplan check's 53% +/- 0.5 by about 9 um2, so an RTL change
-that adds cells can miss it. `make views -j4` on r38 gave 19 views, each
-read back. r38 was built in the project's checkout, not end to end in a
+that adds cells can miss it. `signoff run --release` on r38 passed (30
+checks), and `make views -j4` gave 19 views, each read back. r38 was built in the project's checkout, not end to end in a
 fresh clone, so release 1.4 has no release commit yet.
 
 Each release stays buildable. To rebuild it, check out its release commit and
@@ -99,7 +99,7 @@ full figures.
 | Coverage | 90% of lines and branches | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.26% | 99.50% and 98.27% | 99.51% and 98.60% |
 | Mutants caught | 85% of 30, 70% of 20 in control | 90% and 100% | 90% and 100% | 93.3% and 100% | 93.3% and 100% | 93.3% and 100% |
 | Scan shift and reset simulations (check) | pass | pass | pass | pass | pass | pass |
-| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 668 s at 7968d4c (local clone, beside r38's route) |
+| CI time | 20 minutes | 1,001 s at c1cc426 | 342 s at ba2ee6d (1,319 s at 12b3783 before the shorter CI placement) | 415 s at 48215c1 | 313 s at d8f316a | 668 s at 7968d4c (local clone, beside r38's route); 1,216 s at 122ab95 beside the `--release` sign-off, not measured alone |
 
 In release 1.0, clk_core's insertion delay is only 4.4 ps under its limit.
 The power of release 1.2 rests on the gated balance FIFO clocks. The sign-off
